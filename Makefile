@@ -14,6 +14,7 @@ SHELL := /bin/bash
 # Tool commands and recipes come first, the layout stages after them,
 # so that the layout can name the netlist and the commands.
 include tools/tools.mk
+include tools/checks.mk
 
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
@@ -30,7 +31,6 @@ endif
 .PHONY: synth equiv place early signoff clean
 
 synth: $(SYNTH_NETLIST)
-
 
 equiv: $(EQUIV_DIR)/passed
 
