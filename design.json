@@ -8,6 +8,7 @@
     "rtl/order_pool.v",
     "rtl/ingress_decode.v",
     "rtl/sweep_engine.v",
+    "rtl/output_queue.v",
     "rtl/fill_builder.v",
     "rtl/ack_builder.v",
     "rtl/indicator_builder.v",
@@ -23,11 +24,21 @@
   "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": false}],
   "bench": {
     "top": "umtata_rpi_tb",
-    "files": ["models/fakeram_256x64.v", "tb/umtata_rpi_tb.sv"],
+    "files": ["models/fakeram_256x64.v", "tb/book_model.sv", "tb/umtata_rpi_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=limits",
+      "+test=review",
+      "+test=stalls",
+      "+test=resets",
+      "+test=minreset",
+      "+test=registers"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/book_model.sv",
