@@ -86,11 +86,11 @@ functional mode ``scan_en`` is 0 and ``scan_in`` is ignored.
 
 One gateway word carries one message. The opcode selects the message kind.
 
-================ ======== ============================ ==========================
+================ ======== ============================ ===========================
 Bits             Field    Retail order (opcode 1)      Add (2) and cancel (3)
-================ ======== ============================ ==========================
+================ ======== ============================ ===========================
 [95:92]          opcode   1                            2 or 3
-[91:84]          provider retail member               liquidity provider
+[91:84]          provider retail member                liquidity provider
 [83:77]          symbol   symbol 0 to 127              symbol 0 to 127
 [76]             side     side of the retail order     side of the resting order
 [75:73]          level    least level accepted         add: level; cancel: 0
@@ -99,7 +99,7 @@ Bits             Field    Retail order (opcode 1)      Add (2) and cancel (3)
                                                        cancel: see below
 [40:9]           ref      client reference             client reference
 [8:0]            --       0                            0
-================ ======== ============================ ==========================
+================ ======== ============================ ===========================
 
 In a cancel, bits [56:48] carry the slot, bits [47:44] the check tag, and bits
 [43:41] are 0. The slot and tag are the ones that the add's acknowledgment
@@ -339,14 +339,14 @@ keeps its value. The counters are 32 bits and wrap.
 
 The responses are below.
 
-========================================= ============================
-Access                                    Response
-========================================= ============================
+========================================== ============================
+Access                                     Response
+========================================== ============================
 read or write of a listed register         OKAY (0b00), but see below
 write to an RO register                    SLVERR (0b10), no effect
 read of CLEAR                              OKAY, data 0
 address not listed, or not a multiple of 4 DECERR (0b11), read data 0
-========================================= ============================
+========================================== ============================
 
 The slave holds one write and one read at a time. It takes the write address
 and the write data in either order, or together, and answers with one write

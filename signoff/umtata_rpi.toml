@@ -24,3 +24,36 @@ sdc  = ["constraints/umtata_rpi.shift.sdc"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------
+# Ports the specification's limits leave open
+# ------------------------------------------------------------------
+
+# Scan ends, timed to clk_core in functional mode like the indicator link
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Clocks and resets keep the driver of every other port
+[[timing.port]]
+name   = "clk_*"
+modes  = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_*"
+modes  = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Shift mode: every port at a quarter of the 10 ns tester period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
