@@ -79,6 +79,8 @@ module ingress_decode #(
   assign offered_retail = ~gw_valid | (gw_data[95:92] == 4'd1);
   assign tr_room        = (tr_credits >= RETAIL_WORDS) | (~offered_retail & (tr_credits != 5'd0));
 
+  // The engine holds an add, cancel or rejected opcode for 4 cycles and a
+  // retail order for 2D + 4, counted from acceptance.
   assign ready_next = ~fire & ~(valid_q & is_retail) & (hold_count <= 5'd1) &
                       ctrl_enable & tr_room & (md_credits != 3'd0);
 
@@ -126,7 +128,7 @@ module ingress_decode #(
     end
   end
 
-  // the counters register their strobes, so the port cycle is counted as it is
+  // stall cycles as seen at the port
   assign ev_stall = gw_valid & ~gw_ready & rst_n;
 
   // ---------------------------------------------------------------

@@ -372,8 +372,8 @@ module sweep_engine #(
   assign next_head   = lw_head[9*next_level +: 9];
   assign has_next    = (w_rest != 8'd0);
 
-  // The bank outputs pass only the bank select and this head-or-next
-  // select before the bank address, and both selects come from registers.
+  // next record: the head of the next planned level after a tail,
+  // otherwise the next slot of the record on the bank outputs
   assign at_tail     = (w_slot == w_tail);
   assign walk_more   = w_active & (w_index != LAST_INDEX);
   assign walk_follow = walk_more & ~at_tail;
@@ -489,9 +489,9 @@ module sweep_engine #(
   reg         k_seen;
   reg  [8:0]  k_slot;
   reg  [3:0]  k_index;
-  reg  [64*DEPTH-1:0]       r_records;
-  reg  [9*DEPTH-1:0]        r_slots;
-  reg  [DEPTH-1:0]          r_dirty;
+  reg  [64*DEPTH-1:0] r_records;
+  reg  [9*DEPTH-1:0]  r_slots;
+  reg  [DEPTH-1:0]    r_dirty;
 
   wire        d_removed;
   wire        d_kept;
@@ -537,6 +537,22 @@ module sweep_engine #(
   // Level words: load, add, cancel and sweep updates
   // ---------------------------------------------------------------
 
+  // new level word of an add or a cancel
+  wire        commit;
+  wire [2:0]  commit_level;
+  wire [8:0]  commit_head;
+  wire [8:0]  commit_tail;
+  wire [9:0]  commit_count;
+  wire [24:0] commit_aggregate;
+
+  assign commit           = add_commit | cancel_commit;
+  assign commit_level     = m_add ? m_level : cancel_level;
+  assign commit_head      = m_add ? (a_empty ? m_slot : s_head) : (cancel_is_head ? cancel_next : s_head);
+  assign commit_tail      = m_add ? m_slot : (cancel_is_tail ? c_pred : s_tail);
+  assign commit_count     = m_add ? (a_empty ? 10'd1 : s_count + 1'b1) : s_count - 1'b1;
+  assign commit_aggregate = m_add ? (a_empty ? {9'd0, m_quantity} : s_aggregate + {9'd0, m_quantity}) :
+                                    s_aggregate - {9'd0, cancel_quantity};
+
   always @(posedge clk) begin : level_words
     integer n;
     if (step1) begin
@@ -545,19 +561,14 @@ module sweep_engine #(
       lw_count     <= level_count;
       lw_aggregate <= level_aggregate;
       old_flags    <= flags_read;
-    end else if (add_commit) begin
-      lw_head[9*m_level +: 9]        <= a_empty ? m_slot : s_head;
-      lw_tail[9*m_level +: 9]        <= m_slot;
-      lw_count[10*m_level +: 10]     <= a_empty ? 10'd1 : s_count + 1'b1;
-      lw_aggregate[25*m_level +: 25] <= a_empty ? {9'd0, m_quantity} : s_aggregate + {9'd0, m_quantity};
-    end else if (cancel_commit) begin
-      lw_head[9*cancel_level +: 9]        <= cancel_is_head ? cancel_next : s_head;
-      lw_tail[9*cancel_level +: 9]        <= cancel_is_tail ? c_pred : s_tail;
-      lw_count[10*cancel_level +: 10]     <= s_count - 1'b1;
-      lw_aggregate[25*cancel_level +: 25] <= s_aggregate - {9'd0, cancel_quantity};
-    end else if (d_valid) begin
+    end else begin
       for (n = 0; n < 8; n = n + 1) begin
-        if (d_level == n[2:0]) begin
+        if (commit & (commit_level == n[2:0])) begin
+          lw_head[9*n +: 9]        <= commit_head;
+          lw_tail[9*n +: 9]        <= commit_tail;
+          lw_count[10*n +: 10]     <= commit_count;
+          lw_aggregate[25*n +: 25] <= commit_aggregate;
+        end else if (d_valid & (d_level == n[2:0])) begin
           if (d_removed) begin
             lw_count[10*n +: 10] <= lw_count[10*n +: 10] - 1'b1;
             if (~kept_before) begin
@@ -578,8 +589,8 @@ module sweep_engine #(
   always @(posedge clk) begin
     if (step1) begin
       touched <= 8'd0;
-    end else if (add_commit | cancel_commit) begin
-      touched <= 8'd1 << (m_add ? m_level : cancel_level);
+    end else if (commit) begin
+      touched <= 8'd1 << commit_level;
     end else if (d_valid & d_fill) begin
       touched <= touched | (8'd1 << d_level);
     end
@@ -650,28 +661,28 @@ module sweep_engine #(
   wire [63:0] wb_record;
 
   reg         wb_dirty;
-  reg  [8:0]  wb_slot_q;
-  reg  [63:0] wb_record_q;
+  reg  [8:0]  wb_slot_now;
+  reg  [63:0] wb_record_now;
 
   assign wb_index = step[3:0] - STEP_FINAL[3:0];
 
   always @(*) begin : write_back_select
     integer n;
-    wb_dirty    = 1'b0;
-    wb_slot_q   = 9'd0;
-    wb_record_q = 64'd0;
+    wb_dirty      = 1'b0;
+    wb_slot_now   = 9'd0;
+    wb_record_now = 64'd0;
     for (n = 0; n < DEPTH; n = n + 1) begin
       if (wb_index == n[3:0]) begin
-        wb_dirty    = r_dirty[n];
-        wb_slot_q   = r_slots[9*n +: 9];
-        wb_record_q = r_records[64*n +: 64];
+        wb_dirty      = r_dirty[n];
+        wb_slot_now   = r_slots[9*n +: 9];
+        wb_record_now = r_records[64*n +: 64];
       end
     end
   end
 
   assign wb_write  = write_back & wb_dirty;
-  assign wb_slot   = wb_slot_q;
-  assign wb_record = wb_record_q;
+  assign wb_slot   = wb_slot_now;
+  assign wb_record = wb_record_now;
 
   // requests other than following a next slot
   reg         other_ce   [0:1];
@@ -755,6 +766,9 @@ module sweep_engine #(
     end
   end
 
+  // In a walk the next slot read from a bank passes only the bank select
+  // and this select before it addresses the next record. Both selects are
+  // driven from registers (read_bank, and walk_follow from the walk state).
   assign bank0_ce    = walk_follow ? ~record_next[0] : other_ce[0];
   assign bank0_we    = ~walk_follow & other_we[0];
   assign bank0_addr  = walk_follow ? record_next[8:1] : other_addr[0];
