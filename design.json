@@ -27,13 +27,14 @@
     "files": ["models/fakeram_256x64.v", "tb/book_model.sv", "tb/umtata_rpi_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=limits",
-      "+test=review",
+      "+test=corners",
       "+test=stalls",
       "+test=resets",
       "+test=minreset",

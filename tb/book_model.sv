@@ -10,9 +10,9 @@ package book_model_pkg;
   // ----------------------------------------------------------------
   // Sizes and codes
   // ----------------------------------------------------------------
-  localparam int DEPTH   = 8;
-  localparam int SLOTS   = 512;
-  localparam int LISTS   = 2048;
+  localparam int     DEPTH = 8;
+  localparam int     SLOTS = 512;
+  localparam int     LISTS = 2048;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   localparam int OP_RETAIL = 1;
@@ -189,13 +189,21 @@ package book_model_pkg;
       core_reset();
     endfunction
 
-    // Core reset empties the book and keeps every record (and so the tags)
+    // core reset keeps records and tags
     function void core_reset();
       for (int s = 0; s < SLOTS; s++) used[s] = 0;
       for (int l = 0; l < LISTS; l++) lists[l].delete();
       last_slot = SLOTS - 1;
       seq = 0;
       resting = 0;
+    endfunction
+
+    // slot the next add would take
+    function int next_free();
+      int s;
+      s = (last_slot + 1) % SLOTS;
+      for (int n = 0; n < SLOTS && used[s]; n++) s = (s + 1) % SLOTS;
+      return s;
     endfunction
 
     function void forget_tag(int slot);
@@ -217,15 +225,7 @@ package book_model_pkg;
       return m;
     endfunction
 
-    function int orders_on(int sym, int sd, int lv);
-      return lists[list_of(sym, sd, lv)].size();
-    endfunction
-
-    function int slot_at(int sym, int sd, int lv, int position);
-      return lists[list_of(sym, sd, lv)][position];
-    endfunction
-
-    // Remove a slot from its list and free it
+    // unlink and free
     function void unlink(int s);
       int l;
       l = list_of(symbol[s], side[s], level[s]);
@@ -280,7 +280,7 @@ package book_model_pkg;
       r.fill_quantity = 0;
       r.has_md = 0;
 
-      // Checks in order
+      // checks in order
       status = S_OK;
       if (op < 1 || op > 3) status = S_BAD_OPCODE;
       else if (w[8:0] != 0) status = S_BAD_FIELD;
@@ -296,7 +296,7 @@ package book_model_pkg;
 
       case (op)
         // ----------------------------------------------------------
-        // Retail order
+        // retail order
         // ----------------------------------------------------------
         OP_RETAIL: begin
           int rem, examined, total;
@@ -354,7 +354,7 @@ package book_model_pkg;
         end
 
         // ----------------------------------------------------------
-        // Add
+        // add
         // ----------------------------------------------------------
         OP_ADD: begin
           tr_expect e;
@@ -390,7 +390,7 @@ package book_model_pkg;
         end
 
         // ----------------------------------------------------------
-        // Cancel
+        // cancel
         // ----------------------------------------------------------
         OP_CANCEL: begin
           int  s, tg, left, rest_level;
@@ -425,7 +425,7 @@ package book_model_pkg;
         end
 
         // ----------------------------------------------------------
-        // Unknown opcode
+        // unknown opcode
         // ----------------------------------------------------------
         default: begin
           r.kind = T_BAD_MESSAGE;
@@ -527,7 +527,7 @@ package book_model_pkg;
       windows.push_back(c);
     endfunction
 
-    // Core reset: events still open belong to killed messages
+    // Events still open at a core reset belong to killed messages.
     function void core_reset(longint at);
       foreach (events[id]) if (events[id].last == NEVER) events[id].dead = 1;
       stall_run = null;
@@ -549,9 +549,8 @@ package book_model_pkg;
     endfunction
 
     // Range of a counter read with its read address handshake at edge
-    // addr_edge and its data handshake at edge data_edge. Returns 0 when
-    // the read cannot be judged.
-    function bit bounds(int counter, longint addr_edge, longint data_edge,
+    // addr_edge and its data handshake at edge data_edge
+    function void bounds(int counter, longint addr_edge, longint data_edge,
                         output longint low, output longint high);
       longint surely_after, possibly_after;
       longint cut;
@@ -560,13 +559,13 @@ package book_model_pkg;
       low = 0;
       high = 0;
 
-      // Read inside a core reset
+      // read inside a core reset
       foreach (windows[i]) begin
         if (windows[i].reset && windows[i].start <= addr_edge - 4 && windows[i].released > data_edge)
-          return 1;
+          return;
       end
 
-      // Last clear that may have acted before the read, and the last that surely did
+      // last possible and last sure clear
       foreach (windows[i]) begin
         if (windows[i].start <= data_edge && windows[i].stop > surely_after)
           surely_after = windows[i].stop;
@@ -589,7 +588,6 @@ package book_model_pkg;
       end
       low &= 64'hffff_ffff;
       high &= 64'hffff_ffff;
-      return 1;
     endfunction
 
     // Drop what no later read can see: events and windows wholly before

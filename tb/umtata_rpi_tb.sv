@@ -171,6 +171,7 @@ module umtata_rpi_tb;
     int        hold_tr_len = 0;
     int        hold_md_at  = -1;
     int        hold_md_len = 0;
+    longint    offered     = -1;
     longint    accepted    = -1;
   endclass
 
@@ -218,7 +219,7 @@ module umtata_rpi_tb;
   md_seen    md_obs[$];
   read_check checks[$];
 
-  // control registers as the AXI side and the core see them
+  // control register history
   reg_change reg_hist[$];
   bit [31:0] reg_now[5]  = '{default: 0};
 
@@ -227,25 +228,25 @@ module umtata_rpi_tb;
   int        last_opcode  = 0;
   int        accept_count = 0;
 
-  // queue occupancy, by pass edge of recent words
+  // recent pass edges
   longint    tr_pass[$];
   longint    md_pass[$];
 
-  // ready history for the no-backpressure test of the timing table
+  // ready history
   bit        tr_low[8192] = '{default: 0};
   bit        md_low[8192] = '{default: 0};
 
-  // resting-order count after each message, for STATUS
+  // resting orders per message
   longint    rest_edge[$];
   int        rest_low[$];
   int        rest_high[$];
   int        rest_after[$];
 
-  // adds recently taken, whose tag a core reset leaves unknown
+  // recent adds
   longint    add_edge[$];
   int        add_slot[$];
 
-  // orders seen acknowledged
+  // acknowledged orders
   order_t    live[int];
   order_t    gone[$];
   int        ack_slot[bit [31:0]];
@@ -328,7 +329,7 @@ module umtata_rpi_tb;
     reg_hist.push_back(c);
     reg_now[r] = value;
 
-    // a record can go once a later one of its register has settled everywhere
+    // A record can go once a later record of its register has settled on both sides.
     if (reg_hist.size() > 64)
       for (int i = 0; i < reg_hist.size(); i++) begin
         bit later;
@@ -420,7 +421,7 @@ module umtata_rpi_tb;
     if (trace) $display("%0d process message of %0d, halt state %0d", cycle, m.accepted, halt_state(m.data, m.accepted));
     r = model.process(m.data, halt_state(m.data, m.accepted), seen);
 
-    // the queues must have held the worst case of this message when it was taken
+    // worst-case credits at acceptance
     need = (r.opcode == OP_RETAIL) ? DEPTH + 1 : 1;
     held = count_from(tr_pass, m.accepted);
     if (held + need > TR_QUEUE)
@@ -528,10 +529,10 @@ module umtata_rpi_tb;
     tr_pass.push_back(cycle);
     if (tr_pass.size() > 32) void'(tr_pass.pop_front());
 
-    // tags the model could not know are learnt here
+    // unknown tags learnt
     if (e.slot >= 0 && e.care[93:90] != 4'hf && !$isunknown(d[93:90])) model.learn_tag(e.slot, d[93:90]);
 
-    // the order directory feeds cancels
+    // order directory for cancels
     case (e.kind)
       T_ADD_ACK: begin
         if (d[124:122] == S_OK) begin
@@ -630,7 +631,7 @@ module umtata_rpi_tb;
         if (c.value < lo || c.value > hi)
           fail($sformatf("STATUS read %0d, resting orders were %0d to %0d", c.value, lo, hi));
       end else begin
-        void'(counters.bounds(c.index, c.addr_edge, c.data_edge, lo, hi));
+        counters.bounds(c.index, c.addr_edge, c.data_edge, lo, hi);
         if (c.value < lo || c.value > hi)
           fail($sformatf("counter at 0x%03h read %0d, expected %0d to %0d (read address at %0d, data at %0d)",
                          A_COUNT0 + 4 * c.index, c.value, lo, hi, c.addr_edge, c.data_edge));
@@ -652,6 +653,7 @@ module umtata_rpi_tb;
   int           stall_len  = 0;
   longint       last_word  = 0;
   longint       sustain_accept = -1;
+  bit           paced          = 0;
 
   function automatic void accept();
     gw_item m;
@@ -662,6 +664,15 @@ module umtata_rpi_tb;
     op = gw_opcode(m.data);
     if (trace) $display("%0d gw %h", cycle, m.data);
     pending.push_back(m);
+    // Without backpressure a word is taken as soon as it is offered and the
+    // spacing after the last word allows.
+    if (paced && last_accept >= 0) begin
+      longint want;
+      want = last_accept + (last_opcode == OP_RETAIL ? RETAIL_GAP : OTHER_GAP);
+      if (m.offered > want) want = m.offered;
+      if (cycle != want)
+        fail($sformatf("word offered at %0d taken at %0d, not at %0d", m.offered, cycle, want));
+    end
     if (sustain_retail || sustain_add) begin
       int want;
       want = sustain_retail ? RETAIL_GAP : OTHER_GAP;
@@ -686,7 +697,7 @@ module umtata_rpi_tb;
     tr_low[cycle % 8192] = (tr_ready !== 1'b1);
     md_low[cycle % 8192] = (md_ready !== 1'b1);
 
-    // reset and the two edges after it
+    // reset and release
     if (rst_core_n !== 1'b1) begin
       core_low_edges++;
       core_rel_edges = 0;
@@ -774,7 +785,7 @@ module umtata_rpi_tb;
     ra = cycle + 1;
     core_reset_at = cycle;
 
-    // messages cut short: the add among them may or may not have written its tag
+    // An add cut short by the reset may or may not have written its tag.
     while (pending.size() != 0) begin
       gw_item    m;
       msg_result r;
@@ -1162,7 +1173,7 @@ module umtata_rpi_tb;
     return g;
   endfunction
 
-  // Random AXI traffic: reads everywhere, short halts, rare clears
+  // Random AXI traffic
   function automatic void axi_background();
     axi_op op;
     int    r;
@@ -1229,6 +1240,7 @@ module umtata_rpi_tb;
       end
     end
     if (gw_cur != null && gw_wait == 0) begin
+      if (gw_cur.offered < 0) gw_cur.offered = cycle + 1;
       n_gw_valid = 1;
       n_gw_data = gw_cur.data;
     end else begin
@@ -1387,7 +1399,7 @@ module umtata_rpi_tb;
     return gw_ref(g.data);
   endfunction
 
-  // Cancel of an acknowledged add, with optional wrong fields
+  // Cancel of an acknowledged add
   function automatic bit [31:0] send_cancel_of(bit [31:0] add_ref, int gap = 0, int provider_delta = 0,
                                                int tag_delta = 0, int symbol_delta = 0, int side_flip = 0);
     gw_item g;
@@ -1476,7 +1488,7 @@ module umtata_rpi_tb;
     axi_read(A_STATUS, v);
   endtask
 
-  // Leave every control register settled before traffic relies on it
+  // CTRL write and core-side settling
   task automatic set_ctrl(bit [31:0] value);
     axi_write(A_CTRL, value);
     tick(8);
@@ -1534,6 +1546,7 @@ module umtata_rpi_tb;
   task automatic test_workload();
     order_t book[$];
     power_up();
+    paced = 1;
 
     // books on 64 symbols
     for (int i = 0; i < 480; i++) begin
@@ -1563,15 +1576,16 @@ module umtata_rpi_tb;
     sustain_stop("add_interval_cycles", OTHER_GAP);
     read_counters();
 
-    // mixed traffic
+    // mixed traffic, offered at random times
     gen_base = 0;
     gen_symbols = 64;
-    gen_gap_pct = 10;
+    gen_gap_pct = 50;
     gen_count = 0;
     gen_mode = 1;
     while (gen_count < 400) tick();
     gen_mode = 0;
     wait_idle();
+    paced = 0;
   endtask
 
   // ----------------------------------------------------------------
@@ -1583,7 +1597,7 @@ module umtata_rpi_tb;
     gen_symbols = 3 + seed % 4;
     gen_gap_pct = 20;
 
-    // every third seed runs with the pool nearly full, so that POOL_FULL meets backpressure
+    // every third seed: pool nearly full
     if (seed % 3 == 0) begin
       for (int i = 0; i < 500; i++)
         void'(send_add(range(0, 7), gen_base + i % gen_symbols, i % 2, i % 8, 4000, range(1, 50)));
@@ -1598,13 +1612,13 @@ module umtata_rpi_tb;
     burst_max = 4;
     gen_count = 0;
     gen_mode = 1;
-    while (gen_count < 900) tick();
+    while (gen_count < 1400) tick();
 
-    // long stalls, so that the queues fill and the gateway waits for credits
+    // long stalls that fill the queues
     tr_low_pct = 50;
     md_low_pct = 60;
     burst_max = 24;
-    while (gen_count < 1500) tick();
+    while (gen_count < 2300) tick();
 
     // no backpressure, retail heavy
     tr_low_pct = 0;
@@ -1614,7 +1628,7 @@ module umtata_rpi_tb;
       gen_add = 35;
       gen_cancel = 15;
     end
-    while (gen_count < 2000) tick();
+    while (gen_count < 3000) tick();
     gen_mode = 0;
     axi_mode = 0;
     wait_idle();
@@ -1630,7 +1644,7 @@ module umtata_rpi_tb;
     bit [31:0] v;
     power_up();
 
-    // pool full, then POOL_FULL, a freed slot taken again, HALTED before POOL_FULL
+    // pool full and freed slots
     for (int i = 0; i < SLOTS; i++)
       refs.push_back(send_add(i % 4, 10 + i % 16, (i / 16) % 2, (i / 32) % 8, 5 + i % 7, 1));
     wait_idle();
@@ -1654,7 +1668,7 @@ module umtata_rpi_tb;
     core_reset(6);
     wait_idle();
 
-    // depth cut-off on one level and across levels
+    // depth cut-off
     for (int i = 0; i < 10; i++) void'(send_add(1, 1, 1, 7, 10, 1));
     void'(send_retail(5, 1, 0, 7, 1000));
     void'(send_retail(5, 1, 0, 7, 1000));
@@ -1664,7 +1678,7 @@ module umtata_rpi_tb;
     void'(send_retail(6, 1, 0, 0, 1000));
     wait_idle();
 
-    // minimum sizes: skipped orders count toward the depth and keep their place
+    // minimum-size skips
     for (int i = 0; i < 3; i++) void'(send_add(3, 2, 0, 6, 100, 50));
     for (int i = 0; i < 7; i++) void'(send_add(3, 2, 0, 6, 5, 1));
     void'(send_retail(7, 2, 1, 0, 40));
@@ -1674,7 +1688,7 @@ module umtata_rpi_tb;
     void'(send_retail(7, 2, 1, 0, 1000));
     wait_idle();
 
-    // partial fills, and a remainder below its minimum size
+    // partial fills
     void'(send_add(4, 3, 1, 4, 100, 10));
     void'(send_retail(8, 3, 0, 0, 30));
     void'(send_retail(8, 3, 0, 0, 65));
@@ -1687,7 +1701,7 @@ module umtata_rpi_tb;
     void'(send_retail(8, 3, 0, 5, 45));
     wait_idle();
 
-    // every level against every least level accepted, on both sides
+    // every level and least level
     for (int sd = 0; sd < 2; sd++)
       for (int least = 7; least >= 0; least--) begin
         for (int lv = 0; lv < 8; lv++) void'(send_add(5, 4, sd, lv, 1 + lv, 1));
@@ -1731,7 +1745,7 @@ module umtata_rpi_tb;
     end
     wait_idle();
 
-    // halts: retail and add halted, cancels never, bad fields first
+    // halts
     begin
       bit [31:0] r1, r2;
       r1 = send_add(6, 5, 0, 2, 50, 1);
@@ -1767,7 +1781,7 @@ module umtata_rpi_tb;
       tick(8);
     end
 
-    // NOT_FOUND: free slot, wrong provider, symbol, side and tag
+    // NOT_FOUND cases
     begin
       bit [31:0] r1;
       r1 = send_add(7, 8, 1, 1, 30, 1);
@@ -1785,19 +1799,13 @@ module umtata_rpi_tb;
   endtask
 
   // ----------------------------------------------------------------
-  // Review cases
+  // Corner cases
   // ----------------------------------------------------------------
-  task automatic fill_pool(int skip_from, int skip_count, int sym_base);
-    // every slot not in the skipped range gets an order on one of 32 lists
-    for (int i = 0; i < SLOTS - skip_count; i++)
-      void'(send_add(2, sym_base + i % 8, (i / 8) % 2, (i / 16) % 8, 3, 1));
-  endtask
-
-  task automatic test_review();
+  task automatic test_corners();
     bit [31:0] a, b, c, d;
     power_up();
 
-    // R2: after power-up and after a reset the first retail orders see empty lists
+    // empty lists after power-up and reset
     for (int sym = 0; sym < 128; sym += 2) void'(send_retail(1, sym, sym % 4 == 0, 0, 50));
     for (int i = 0; i < 32; i++) void'(send_add(3, i, i % 2, i % 8, 20, 1));
     wait_idle();
@@ -1805,7 +1813,7 @@ module umtata_rpi_tb;
     for (int i = 0; i < 32; i++) void'(send_retail(1, i, 1 - i % 2, 0, 50));
     wait_idle();
 
-    // R1: a list emptied by a fill, its slot reused on another list, then a new add to the first list
+    // list emptied by a fill, slot reused elsewhere
     core_reset(5);
     wait_idle();
     for (int i = 0; i < SLOTS; i++) begin
@@ -1824,7 +1832,7 @@ module umtata_rpi_tb;
     void'(send_retail(12, 3, 0, 0, 100));
     wait_idle();
 
-    // R3: cancels crossing full fills, with and without reuse of the slot
+    // cancels crossing full fills
     core_reset(4);
     wait_idle();
     a = send_add(1, 30, 0, 3, 20, 1);
@@ -1846,7 +1854,7 @@ module umtata_rpi_tb;
     void'(send_cancel_of(c));
     wait_idle();
 
-    // reuse: the pool is full and the freed slot is the only one free
+    // cancels after reuse of the slot
     core_reset(4);
     wait_idle();
     for (int i = 0; i < SLOTS; i++) begin
@@ -1866,7 +1874,7 @@ module umtata_rpi_tb;
     void'(send_cancel_of(b));
     wait_idle();
 
-    // sixteen reuses by one provider on one symbol-side bring the stale tag back
+    // stale tag back after sixteen reuses
     for (int k = 0; k < 16; k++) begin
       d = send_add(1, 31, 0, 4, 9, 1);
       wait_idle();
@@ -1883,8 +1891,9 @@ module umtata_rpi_tb;
     for (int s = 0; s < 16; s++) void'(send(make_cancel(2, 40 + s % 8, s % 2, s * 31, s, new_ref())));
     wait_idle();
 
-    // R11: old tail and new slot in the same bank and in different banks, whether the
-    // bank is slot bit 0 or slot bit 8; the list ends up 0 1 2 255 256 257 259 511 5
+    // old tail and new slot in one bank and in two
+    // The list ends up 0 1 2 255 256 257 259 511 5, so that slot bits 0 and 8 are each
+    // equal and unequal between old tail and new slot.
     for (int i = 0; i < 3; i++) void'(send_add(1, 50, 0, 7, 1, 1));
     for (int i = 3; i < 255; i++) void'(send_add(2, 60 + i % 4, i % 2, i % 8, 2, 1));
     for (int i = 0; i < 3; i++) void'(send_add(1, 50, 0, 7, 1, 1));
@@ -1901,7 +1910,48 @@ module umtata_rpi_tb;
     for (int i = 0; i < 3; i++) void'(send_retail(15, 50, 1, 7, 1000));
     wait_idle();
 
-    // R5: back-to-back mixed traffic without backpressure
+    // add followed at once by a cancel or a retail order naming it
+    // The slot and tag come from the model, since the acknowledgment has not left yet.
+    core_reset(4);
+    wait_idle();
+    for (int k = 0; k < 24; k++) begin
+      int slot, tag;
+      for (int i = 0; i < k % 4; i++) void'(send_add(2, 80, 1, i, 3, 1));
+      void'(send_add(1, 81, 0, 2, 5, 1));
+      for (int i = 0; i < (k / 4) % 3; i++) void'(send_add(2, 80, 1, 7, 3, 1));
+      wait_idle();
+      slot = model.next_free();
+      tag = (model.tag[slot] + 1) % 16;
+      void'(send_add(1, 81, 0, 2, 7, 1));
+      if (model.tag_known[slot]) void'(send(make_cancel(1, 81, 0, slot, tag, new_ref())));
+      void'(send_add(1, 81, 0, 2, 7, 1));
+      void'(send_retail(5, 81, 1, 2, 1000));
+      wait_idle();
+    end
+
+    // cancels from deep inside long lists, then sweeps over what is left
+    core_reset(4);
+    wait_idle();
+    for (int i = 0; i < SLOTS; i++) void'(send_add(3, 84 + i % 4, 0, 5, 2, 1));
+    wait_idle();
+    begin
+      order_t deck[$];
+      foreach (live[s]) deck.push_back(live[s]);
+      for (int i = deck.size() - 1; i > 0; i--) begin
+        int j;
+        order_t t;
+        j = range(0, i);
+        t = deck[i];
+        deck[i] = deck[j];
+        deck[j] = t;
+      end
+      for (int i = 0; i < 3 * SLOTS / 4; i++) void'(send(cancel_word(deck[i])));
+    end
+    wait_idle();
+    for (int i = 0; i < 20; i++) void'(send_retail(4, 84 + i % 4, 1, 5, 1000));
+    wait_idle();
+
+    // back-to-back mixed traffic
     core_reset(4);
     wait_idle();
     gen_base = 90;
@@ -1911,13 +1961,15 @@ module umtata_rpi_tb;
     gen_add = 42;
     gen_cancel = 13;
     gen_count = 0;
+    paced = 1;
     gen_mode = 1;
     while (gen_count < 500) tick();
     gen_mode = 0;
     wait_idle();
+    paced = 0;
     read_counters();
 
-    // R6: counter clears in mid-traffic, at every clk_core phase of a retail stream
+    // counter clears at every clk_core phase
     for (int k = 0; k < 20; k++) begin
       for (int i = 0; i < 24; i++) void'(send_add(i % 4, 90 + i % 3, i % 2, i % 8, 10, 1));
       for (int i = 0; i < 5; i++) void'(send_retail(3, 90 + i % 3, i % 2, 0, 35, (i == 0) ? k % 2 : 0));
@@ -2000,13 +2052,14 @@ module umtata_rpi_tb;
     burst_max = 3;
     gen_mode = 1;
 
-    // core reset alone: the gateway word waiting through it is the first access after it
-    for (int k = 0; k < 8; k++) begin
+    // core reset alone
+    // The gateway word held through each reset is the first access after it.
+    for (int k = 0; k < 16; k++) begin
       tick(range(150, 400));
       core_reset(range(4, 12), 0.1 * range(1, 9));
     end
 
-    // counters read during a long core reset return 0
+    // counters during a long core reset
     tick(300);
     fork
       core_reset(80);
@@ -2017,9 +2070,9 @@ module umtata_rpi_tb;
     join
     tick(200);
 
-    // AXI reset alone: ENABLE returns to 0, the book and counters are kept
+    // AXI reset alone
     axi_mode = 1;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 10; k++) begin
       tick(range(150, 300));
       fork
         axi_reset(range(4, 8), 0.1 * range(1, 9));
@@ -2033,7 +2086,7 @@ module umtata_rpi_tb;
     axi_mode = 0;
     tick(200);
 
-    // AXI reset without a prompt write: the gateway stops until ENABLE is written
+    // AXI reset with no prompt write
     axi_reset(5);
     tick(60);
     axi_read(A_CTRL, v);
@@ -2075,7 +2128,7 @@ module umtata_rpi_tb;
       axi_wait(w);
     end
 
-    // both together, asserted and released in either order
+    // both together, either order
     for (int k = 0; k < 4; k++) begin
       tick(range(100, 200));
       fork
@@ -2114,7 +2167,7 @@ module umtata_rpi_tb;
       axi_write(A_HALT0 + 12, 0);
     end
 
-    // core reset at each cycle of an AXI transfer, which carries on
+    // core reset at each cycle of an AXI transfer
     for (int k = 0; k < 8; k++) begin
       tick(range(40, 80));
       @(posedge clk_axi);
@@ -2162,7 +2215,7 @@ module umtata_rpi_tb;
     for (int h = 0; h < 4; h++) axi_write(A_HALT0 + 4 * h, 0);
     tick(8);
 
-    // read-only registers refuse writes; CLEAR reads 0
+    // writes to read-only registers
     for (int a = 0; a < 16; a++) begin
       if (4 * a == A_CTRL || (4 * a >= A_HALT0 && 4 * a < A_COUNT0)) continue;
       axi_write(4 * a, 32'hffff_ffff);
@@ -2170,7 +2223,7 @@ module umtata_rpi_tb;
     end
     set_ctrl(1);
 
-    // addresses not listed or not aligned
+    // unlisted and unaligned addresses
     foreach (bad[i]) begin
       axi_write(bad[i], 32'hffff_ffff);
       axi_read(bad[i], v);
@@ -2183,7 +2236,7 @@ module umtata_rpi_tb;
     end
     for (int h = 0; h < 4; h++) axi_write(A_HALT0 + 4 * h, 0);
 
-    // read and write of one register in one cycle return the value before the write
+    // read and write in one cycle
     for (int k = 0; k < 6; k++) begin
       bit [11:0] a;
       a = (k < 2) ? A_CTRL : A_HALT0 + 4 * (k - 2);
@@ -2198,7 +2251,7 @@ module umtata_rpi_tb;
     for (int h = 0; h < 4; h++) axi_write(A_HALT0 + 4 * h, 0);
     tick(8);
 
-    // halts act on adds and retail orders of their symbol only
+    // per-symbol halts
     for (int sym = 0; sym < 128; sym += 9) begin
       axi_write(A_HALT0 + 4 * (sym / 32), 32'h1 << (sym % 32));
       tick(8);
@@ -2210,7 +2263,7 @@ module umtata_rpi_tb;
       tick(8);
     end
 
-    // ENABLE cleared with a message waiting, then set again
+    // ENABLE cleared with a message waiting
     void'(send_add(1, 9, 1, 2, 5, 1));
     wait_idle();
     set_ctrl(0);
@@ -2221,7 +2274,7 @@ module umtata_rpi_tb;
     wait_idle();
     read_counters();
 
-    // CLEAR with bit 0 or its strobe off does nothing; with both it clears
+    // CLEAR bit and strobe
     axi_write(A_CLEAR, 0);
     read_counters();
     axi_write(A_CLEAR, 1, 4'he);
@@ -2230,7 +2283,7 @@ module umtata_rpi_tb;
     tick(8);
     read_counters();
 
-    // counters against the model after traffic, read while traffic flows
+    // counters read during traffic
     gen_base = 10;
     gen_symbols = 4;
     gen_gap_pct = 20;
@@ -2244,7 +2297,7 @@ module umtata_rpi_tb;
     wait_idle();
     read_counters();
 
-    // write and read at once while messages flow, with a clear in the middle
+    // clears and reads at once during traffic
     gen_mode = 1;
     for (int k = 0; k < 8; k++) begin
       @(posedge clk_axi);
@@ -2292,7 +2345,7 @@ module umtata_rpi_tb;
       "workload":  test_workload();
       "random":    test_random();
       "limits":    test_limits();
-      "review":    test_review();
+      "corners":   test_corners();
       "stalls":    test_stalls();
       "resets":    test_resets();
       "minreset":  test_minreset();
