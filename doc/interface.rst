@@ -367,6 +367,11 @@ Meeting                                         Outcome
 two gateway messages on one symbol-side or slot gateway order (section 6.1)
 cancel and retail order on one resting order    gateway order: the first one wins (section 6.3)
 read and write of one register in one cycle     the read returns the value before the write
+read of a register between the write data       either value
+handshake and the write response handshake
+counter clear and a read                        the counters are 0 by the edge on which the write
+                                                response can first pass, so a read whose address
+                                                handshake follows the response sees the clear
 counter clear and a counted event in one        the counter holds the events of that cycle,
 ``clk_core`` cycle                              counted after the clear
 counter read while events are counted           the value lies between the counts before and after
@@ -400,15 +405,17 @@ While ``rst_core_n`` is low and for two ``clk_core`` edges after it rises,
 ``gw_ready``, ``tr_valid`` and ``md_valid`` are 0. A core reset alone empties
 the book (every slot free, every list empty, last slot given 511), drops every
 queued output word, clears the counters and the sequence number, and keeps the
-pool SRAM contents (and so the tags). The AXI4-Lite registers keep their values.
-A counter read during a core reset returns 0.
+pool SRAM contents (and so the tags). A core reset during an add may leave the
+tag of that add's slot advanced or not. The AXI4-Lite registers keep their
+values. A counter read during a core reset returns 0.
 
 While ``rst_axi_n`` is low and for two ``clk_axi`` edges after it rises,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are 0. An AXI4-Lite reset alone ends any transfer in flight
 without a response, returns CTRL and HALT0 to HALT3 to 0, and does not clear
 the counters. The book and its messages in flight are not touched, but with
-ENABLE at 0 the gateway takes no new message.
+ENABLE at 0 the gateway takes no new message from 16 ``clk_core`` cycles after
+``rst_axi_n`` falls.
 
 Either link of a domain is usable on the first cycle in which its ready may be
 high. Both resets may be asserted together in any order.
