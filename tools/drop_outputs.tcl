@@ -15,11 +15,11 @@ set channel [open $in_file r]
 set text [read $channel]
 close $channel
 
-set start [string first "module $top\(" $text]
-if {$start < 0} {
+if {![regexp -indices "module\\s+$top\\s*\\(" $text match]} {
     puts stderr "drop_outputs: module $top not found in $in_file"
     exit 1
 }
+set start [lindex $match 0]
 set header_end [string first ";" $text $start]
 set body_end [string first "endmodule" $text $header_end]
 set header [string range $text $start $header_end]
