@@ -36,14 +36,14 @@ The findings of the first review are listed below.
      - serious
      - Every reader masks a level word with its indicator flag. An add to an
        empty list writes head, tail, count and aggregate afresh.
-     - bench run ``test=review`` (case R1); gate simulation from random starts
+     - bench run ``test=corners`` (case R1); gate simulation from random starts
    * - R2
      - Clock gates on the flag array stay closed during the synchronous reset,
        so the flags keep their power-up values.
      - serious
      - Every clock gate is enabled while its domain is in reset. Each minimum
        reset length counts the gate's latch cycle.
-     - bench run ``test=review`` (case R2); four-state reset simulation
+     - bench run ``test=corners`` (case R2); four-state reset simulation
    * - R3
      - A cancel sent before its sender saw a full fill removes another
        provider's order that reused the slot.
@@ -51,14 +51,14 @@ The findings of the first review are listed below.
      - A cancel names slot, tag, provider, symbol and side, and all must match
        a slot in use. The tag counts reuses. The allocator gives the next free
        slot after the last one given.
-     - bench run ``test=review`` (case R3)
+     - bench run ``test=corners`` (case R3)
    * - R4
      - An add already in flight fills the trade-reporting queue while a retail
        order is admitted on a stale room check, so a fill is lost.
      - serious
      - Each output queue has a credit counter, and a message reserves its worst
        case before it is taken.
-     - bench run ``test=review`` (case R4, ready held low from every cycle
+     - bench run ``test=stalls`` (ready held low from every cycle
        offset of each message kind)
    * - R5
      - A skid buffer takes a retail order while an add holds the engine, and
@@ -74,7 +74,7 @@ The findings of the first review are listed below.
      - serious
      - Counters and event logic run on ``clk_core``. A clear reaches the core
        as one ``clk_core`` pulse.
-     - bench run ``test=review`` (case R6, clear in each ``clk_core`` phase)
+     - bench run ``test=corners`` (case R6, clear in each ``clk_core`` phase)
    * - R7
      - The band between the macro rows cannot hold the engine and the pool's
        flop arrays (106% before routing).
@@ -106,7 +106,7 @@ The findings of the first review are listed below.
      - minor
      - The new record is written one cycle later when it shares the old tail's
        bank.
-     - bench run ``test=review`` (case R11, same and different banks)
+     - bench run ``test=corners`` (case R11, same and different banks)
 
 The second review added the findings below.
 

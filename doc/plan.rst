@@ -1,0 +1,340 @@
+.. ----------------------------------------------------------------
+.. plan.rst
+.. Block plan: function, floorplan, clocking and budgets
+.. ----------------------------------------------------------------
+
+========================
+Umtata-RPI Block Plan
+========================
+
+1. Design
+=========
+
+Umtata-RPI is the retail price-improvement matching slice of the exchange
+matching ASIC. The chip has 32 slices for 4,096 symbols. This slice owns 128
+symbols, both sides, which makes 256 symbol-sides. Liquidity providers rest
+hidden orders at eight improvement levels, $0.001 to $0.008 inside the
+protected quote. A retail order sweeps the opposite side from the largest
+improvement down to the least it accepts, in time priority, fills each
+resting order whose minimum execution size its remaining quantity meets, and
+skips the others. After ``SWEEP_DEPTH`` resting orders have been examined, the
+rest of the retail order is cancelled. The block republishes a symbol-side's
+liquidity indicator whenever a message changes it.
+
+The block is one flat level, ``umtata_rpi``, in ASAP7 at 900 MHz. It holds
+about 48,000 standard cells and ten ``fakeram_256x64`` macros (256 words of 64
+bits, one read/write port, one cycle of read latency). The ports, messages,
+registers and reset behaviour are specified in the Umtata-RPI Interface
+Specification. This plan gives the structure, the floorplan, the clocking and
+the budgets behind them.
+
+2. Clocks, Resets and Modes
+===========================
+
+The block has two functional clocks and one test clock, as listed below.
+
+============ ===================== ====== ============= =========================================
+SDC clock    Port                  Mode   Period        Origin
+============ ===================== ====== ============= =========================================
+clk_core     clk_core              func   1.111 ns      chip core clock, 900 MHz
+clk_axi      clk_axi               func   2.222 ns      core clock divided by two at chip level
+clk_scan     clk_core and clk_axi  shift  10 ns         tester, 100 MHz
+============ ===================== ====== ============= =========================================
+
+``clk_axi`` rises on every other ``clk_core`` rise, and the two are timed as
+synchronous. Paths between them are single-cycle paths. All counters and all
+event logic run on ``clk_core``. The AXI4-Lite block keeps only its channel
+state and register file on ``clk_axi``. Control registers reach the core as
+levels, and a counter clear reaches it as a single ``clk_core`` pulse made by
+an edge detector on a ``clk_axi`` register.
+
+Each domain has its own active-low reset. A reset is asserted asynchronously
+and released through a two-stage synchronizer, and every other register resets
+synchronously, since no ASAP7 scan flop has an asynchronous reset. Every clock
+gate is enabled while its domain is in reset. The minimum reset lengths, four
+cycles of the domain's clock, cover the synchronizer, the gate's latch cycle
+and the synchronous clear.
+
+The modes are ``func`` and ``shift``. In shift, ``scan_en`` is 1 and both clock
+ports carry ``clk_scan``.
+
+3. Units
+========
+
+The RTL is made of the units below, one module per file.
+
+=================== ============================ ==========================================================
+Unit                Module                       Content
+=================== ============================ ==========================================================
+Ingress decode      ingress_decode               west-edge ingress register, field decode, checks, gw_ready
+Level tables        level_table (8)              one SRAM each, one word per symbol-side
+Order pool          order_pool                   two SRAM banks, free-slot vector and allocator,
+                                                 previous-link array, indicator flags
+Sweep engine        sweep_engine                 message sequencer, walk, fill decisions, write-back
+Builders            fill_builder, ack_builder,   word formats
+                    indicator_builder
+Output queues       output_queue (2)             east-edge queues with credit counters
+Control             axi_regs                     AXI4-Lite slave, enables, halts, counters
+Wrappers            sram_256x64, clock_gate,     SRAM macro, ICG cell, reset synchronizer
+                    reset_sync
+=================== ============================ ==========================================================
+
+The memories hold the words below. A level word is addressed by (symbol,
+side) in the SRAM of its level. A pool record is addressed by slot, with slot
+bit 0 selecting the bank.
+
+=================== ========== ===================================================================
+Memory              Word       Fields
+=================== ========== ===================================================================
+Level table, 8      53 of 64   head slot 9, tail slot 9, count 10, aggregate size 25
+Order pool, 2       64         next slot 9, quantity 16, minimum size 16, provider 8, symbol 7,
+                               side 1, level 3, check tag 4
+=================== ========== ===================================================================
+
+Three structures are held in flops: the 512-bit free-slot vector with its
+allocator, the previous-link array (a 9-bit predecessor and a head flag for
+each slot), and 2,048 indicator flags, one for each list. A level word whose
+flag is clear counts as empty whatever it holds, so no SRAM needs
+initializing after reset.
+
+4. Engine Operation
+===================
+
+The engine takes one message at a time in gateway order. A retail order holds
+it for ``2 x SWEEP_DEPTH + 4`` cycles and any other message for 4. The retail
+pipeline runs as below, in ``clk_core`` cycles from the gateway handshake
+(``D`` is ``SWEEP_DEPTH``).
+
+========== ==============================================================================
+Cycle      Retail order
+========== ==============================================================================
+0          word taken into the ingress register at the west edge
+1          decoded order in the engine; flags of the opposite symbol-side give the walk
+           plan; all eight level SRAMs are read (512 bits)
+2          first head selected and presented to the pool
+3 to D+2   one pool record read a cycle; the next address is the record's next slot,
+           or the head of the next non-empty level at the current level's tail
+4 to D+3   fill decision registered one cycle after its record
+6 to D+5   FILL words leave the east output register
+D+6        RETAIL_DONE leaves
+to 2D+4    records, level words, previous links, free bits and flags written back;
+           the indicator queued
+========== ==============================================================================
+
+The pool address loop is one cycle. Read data passes only the bank select and
+the head-or-next select before it returns to the SRAM address, and both
+selects are driven from registered state. The add and cancel sequences use
+four engine cycles (E1 to E4) as below, and every write lands before the next
+message reads.
+
+===== ==================================================== ===========================================
+Cycle Add                                                  Cancel
+===== ==================================================== ===========================================
+E1    read the level word and the new slot's old record    read the record, its previous link and its
+                                                           free bit
+E2    empty list: write the new record, the level word and check the record; read the predecessor
+      the flag; otherwise read the old tail                record and the level word
+E3    write the old tail's next slot, the level word and   write the predecessor's next slot and the
+      the previous link, and the new record if its bank    level word; update the links, free bit and
+      differs                                              flag
+E4    write the new record if it shares the old tail's
+      bank
+===== ==================================================== ===========================================
+
+Each output queue has a credit counter. A message is taken only when it can
+reserve the most it may emit (``D + 1`` trade-reporting words for a retail
+order, one for any other, and one indicator), and unused credits return when it
+ends. Backpressure thus delays whole messages at their start and never stalls
+a walk.
+
+5. Sizing
+=========
+
+``SWEEP_DEPTH`` is the sizing parameter, planned at 8 and accepted from 6 to
+12. The retail cadence of ``2 x D + 4`` cycles and the latency of ``D + 6``
+cycles meet their targets of 20 and 14 only for a depth of 8 or less, so the
+useful range is 6 to 8.
+
+The first full synthesis at depth 8 gave the counts below (synthesis run of
+the trial netlist, runs/2026-12-23-trial-netlist.rst).
+
+================================= ============
+Figure                            Value
+================================= ============
+standard cells                    46,005
+registers                         11,571
+clock gates                       336
+standard-cell area                6,750 um2
+macro area (ten SRAMs)            7,022 um2
+================================= ============
+
+The count lies within 5% of the planned 48,000, and depth 8 is the depth in
+that range nearest the plan, so the depth stays at 8 and no logic is added.
+The pool's flop arrays, not the depth, set most of the size: the free-slot
+vector, the previous links and the flags hold about 7,700 of the registers.
+The sign-off ceiling of 96,000 cells is twice the plan.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The core is sized for 52% starting utilization of the synthesized cells and
+the macros, at an aspect ratio of 1.8 with the long side east-west. The core
+height is rounded to a multiple of eight rows (2.16 um) so that both macro
+rows sit on the M4 track grid, and the width to a whole site.
+
+=========================== ===================== =============================
+Quantity                    Value                 Derivation
+=========================== ===================== =============================
+standard-cell area          6,784.5 um2           synthesized netlist
+macro area                  7,022.4 um2           10 x 16.72 x 42.00 um
+core area                   26,552 um2            (6,784.5 + 7,022.4) / 0.52
+core height                 120.96 um             sqrt(26,552 / 1.8), 56 x 2.16
+core width                  219.51 um             26,552 / 120.96
+aspect ratio                1.815                 219.51 / 120.96
+die                         222.21 x 125.28 um    core plus 1.35 um and 2.16 um
+=========================== ===================== =============================
+
+The figures are those of the placement run of the trial netlist
+(runs/2026-12-23-trial-netlist.rst). After scan, taps and placement repair
+the utilization is 56.8%.
+
+6.2 Macros
+----------
+
+The ten macros stand in two rows flush with the south and north core edges, so
+that no short row is left without taps. Each macro is 16.72 um wide and 42 um
+tall, with all signal pins on its west edge in R0 and on its east edge in MY.
+The macros keep R0 or MY, because a turned macro puts its M4 pins off the
+track grid. Each pin edge faces a channel 12 um wide that opens onto the engine
+band, and the edges without pins meet back to back 1.08 um apart. The channels
+carry soft placement blockages, so the placer leaves them to the macro pin
+routes and the repair buffers.
+
+===== ======================================== ==================================
+Row   Order from west to east                  Lower-left x of each macro (um)
+===== ======================================== ==================================
+south L0 R0, L1 MY, P0 R0, L2 MY, L3 R0        71.67, 89.47, 118.19, 135.99, 164.71
+north L4 R0, L5 MY, P1 R0, L6 MY, L7 R0        71.67, 89.47, 118.19, 135.99, 164.71
+===== ======================================== ==================================
+
+The pool banks P0 and P1 take the middle of their rows, so both stand beside
+the walk logic, with the band of 36.96 um between them (y from 44.16 to 81.12
+um). The band holds only the walk, the fill decisions and the two address
+selects, at about 50% density.
+
+6.3 Regions
+-----------
+
+The placement uses three regions, which follow the data flow from west to
+east. Each region holds its registers and the read and write logic pulled in
+by connectivity.
+
+======= =========================== =================================================
+Region  Box (um)                    Content
+======= =========================== =================================================
+west    58.3 x 121.0, full height   ingress register, free-slot vector, previous links,
+                                    indicator flags
+east    17.9 x 108.3                builders and output queues
+north   39.4 x 12.7, north-east     AXI4-Lite block, under its pins
+======= =========================== =================================================
+
+6.4 Pins
+--------
+
+Pins follow bit order along their edge, with valid and ready beside their
+data. This order is the one written into the LEF abstract.
+
+======================= ====== ====== =========================================
+Interface               Edge   Layer  Pitch
+======================= ====== ====== =========================================
+``gw_``                 west   M4     0.960 um, centred on the edge
+``tr_``, ``md_``        east   M4     0.768 um, centred on the edge
+``axi_``                north  M5     0.480 um, above the control region
+clocks, resets, scan    south  M5     0.960 um, clk_core at the middle of the edge
+======================= ====== ====== =========================================
+
+7. Timing Budgets
+=================
+
+7.1 Corners and margins
+-----------------------
+
+Setup is signed off at the slow corner (SS, 0.63 V, 100 C) with maximum RC,
+and hold at the slow and fast (FF) corners. Every path carries 5% derates,
+early and late, on cells and nets, and the SRAM, which has a typical view
+only, carries 10%. The clock uncertainty is 33 ps for setup and 8 ps for hold.
+Paths between ``clk_core`` and ``clk_axi`` carry 25 ps more of each, for the
+skew that chip integration allows between the two clock ports (section 9 of the
+integration notes), so 58 ps for setup and 33 ps for hold.
+
+7.2 Port budgets
+----------------
+
+Each budget counts from the mean clock arrival at the port registers and
+applies to both directions of its link. The time left inside the block is
+the period less the uncertainty and the budget.
+
+========== ========= ========== ========== =====================================
+Interface  Clock     Period     Budget     Left inside the block
+========== ========= ========== ========== =====================================
+``gw_``    clk_core  1,111 ps   500 ps     578 ps, pin to ingress register
+``tr_``    clk_core  1,111 ps   445 ps     633 ps, output register to pin
+``md_``    clk_core  1,111 ps   555 ps     523 ps, output register to pin
+``axi_``   clk_axi   2,222 ps   1,100 ps   1,089 ps each way
+========== ========= ========== ========== =====================================
+
+Every link is registered at its own edge of the die, so the time left covers
+one register's clock-to-output or setup, a port buffer and a wire of a few
+microns.
+
+7.3 Retail pipeline across the die
+----------------------------------
+
+The fixed latency of ``D + 6`` cycles leaves no spare stage for the crossing
+from the west edge to the east edge (about 220 um). Each overhead stage
+therefore has its own place in the floorplan, and no stage crosses more than
+about a third of the die.
+
+===== ============================================== ===========================
+Cycle Stage                                          From, to
+===== ============================================== ===========================
+0     ingress register                               west pins to west region
+1     decode, flag read, level SRAM addresses         west region to band
+2     level words, walk plan, first head             macro pins to band
+3..   pool record read, next address                 band, beside P0 and P1
+4..   fill decision                                  band
+5..   fill builder, queue write                      band to east region
+6..   east output register                           east region to east pins
+===== ============================================== ===========================
+
+7.4 Pool address loop
+---------------------
+
+The loop from a pool SRAM's read data to its address is one cycle. The budget
+below uses the Liberty figures with the 10% derate on the SRAM.
+
+=================================== ==========
+Item                                Time
+=================================== ==========
+SRAM clock to read data, x 1.10     240 ps
+bank select and head-or-next select about 100 ps
+wire, band to macro pins and back   about 60 ps
+SRAM address setup, x 1.10          55 ps
+uncertainty                         33 ps
+total                               about 490 ps
+=================================== ==========
+
+About 620 ps of the 1,111 ps period are left, so the loop is not the critical
+path. The placed design bears this out: its worst paths are the 512-way
+previous-link read and the aggregate updates, not the loop.
+
+7.5 Hold on crossings
+---------------------
+
+The two clock trees share no buffer. Balanced to one nominal insertion delay,
+they still differ by about a tenth of that delay under the 5% derate, or about
+30 ps on a 300 ps tree. Hold repair pads each crossing path for that skew plus
+the 33 ps of hold uncertainty between the clocks, about 63 ps in all.
