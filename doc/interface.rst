@@ -166,11 +166,15 @@ slot         resting slot        0                              slot given if OK
 tag          resting tag         0                              tag given if OK, else 0      tag of the message     0
 qty_a        quantity filled     total quantity filled          quantity                     quantity cancelled if  0
                                                                                              OK, else 0
-qty_b        resting quantity    quantity cancelled (order      minimum size                 0                      0
-             left after the fill quantity less total filled)
+qty_b        resting quantity    quantity cancelled (order      level size after the add     level size after the   0
+             left after the fill quantity less total filled)    if OK, else 0                cancel if OK, else 0
 index        fill number, 0 to   number of fills                0                            0                      0
              D - 1
 ============ =================== ============================== ============================ ====================== =====================
+
+The level size is the aggregate quantity resting on the list of the order's
+symbol, side and level once the message has acted, capped at 65,535. A cancel
+that empties its list gives 0.
 
 A RETAIL_DONE word with a nonzero status has qty_a 0, qty_b equal to the order
 quantity and index 0, and no FILL word goes before it. A BAD_MESSAGE word

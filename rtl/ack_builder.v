@@ -15,7 +15,6 @@ module ack_builder (
   input          side,
   input  [2:0]   level,
   input  [15:0]  quantity,
-  input  [15:0]  minimum,
   input  [8:0]   slot,
   input  [3:0]   tag,
   input  [31:0]  reference,
@@ -25,6 +24,7 @@ module ack_builder (
   input  [3:0]   given_tag,
   input  [2:0]   resting_level,
   input  [15:0]  resting_quantity,
+  input  [15:0]  level_size,
 
   output         push,
   output [127:0] word,
@@ -46,12 +46,13 @@ module ack_builder (
   assign ok = (status == 3'd0);
 
   assign add_word = {TYPE_ADD_ACK, status, provider, symbol, side, level,
-                     ok ? slot : 9'd0, ok ? given_tag : 4'd0, quantity, minimum,
+                     ok ? slot : 9'd0, ok ? given_tag : 4'd0, quantity, ok ? level_size : 16'd0,
                      reference, 4'd0, seq_number};
 
   assign cancel_word = {TYPE_CANCEL_ACK, status, provider, symbol, side,
                         ok ? resting_level : 3'd0, slot, tag,
-                        ok ? resting_quantity : 16'd0, 16'd0, reference, 4'd0, seq_number};
+                        ok ? resting_quantity : 16'd0, ok ? level_size : 16'd0,
+                        reference, 4'd0, seq_number};
 
   assign bad_word = {TYPE_BAD_MESSAGE, status, provider, symbol, side, 3'd0, 9'd0, 4'd0,
                      16'd0, 16'd0, reference, 4'd0, seq_number};

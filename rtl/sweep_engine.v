@@ -93,6 +93,7 @@ module sweep_engine #(
   output [3:0]   given_tag,
   output [2:0]   resting_level,
   output [15:0]  resting_quantity,
+  output [15:0]  level_size,
 
   // message fields held for the builders
   output [7:0]   msg_provider,
@@ -100,7 +101,6 @@ module sweep_engine #(
   output         msg_side,
   output [2:0]   msg_level,
   output [15:0]  msg_quantity,
-  output [15:0]  msg_minimum,
   output [8:0]   msg_slot,
   output [3:0]   msg_tag,
   output [31:0]  msg_reference,
@@ -586,6 +586,17 @@ module sweep_engine #(
     end
   end
 
+  // level size for the acknowledgment at edge 4
+  // The new aggregate is registered here and capped in the next cycle,
+  // which keeps the cap off the adder path into the level word registers.
+  reg  [24:0] ack_aggregate;
+
+  always @(posedge clk) begin
+    if (step2) begin
+      ack_aggregate <= commit_aggregate;
+    end
+  end
+
   always @(posedge clk) begin
     if (step1) begin
       touched <= 8'd0;
@@ -820,20 +831,20 @@ module sweep_engine #(
   assign done_cancelled = remaining;
   assign done_fills     = fills;
 
-  assign ack_valid        = step2 & ~m_retail;
+  assign ack_valid        = step3 & ~m_retail;
   assign ack_is_add       = m_add;
   assign ack_is_cancel    = m_cancel;
   assign ack_status       = m_cancel ? c_status : m_status;
   assign given_tag        = a_tag;
   assign resting_level    = cancel_level;
   assign resting_quantity = cancel_quantity;
+  assign level_size       = (ack_aggregate[24:16] != 9'd0) ? 16'hffff : ack_aggregate[15:0];
 
   assign msg_provider   = m_provider;
   assign msg_symbol     = m_symbol;
   assign msg_side       = m_side;
   assign msg_level      = m_level;
   assign msg_quantity   = m_quantity;
-  assign msg_minimum    = m_minimum;
   assign msg_slot       = m_slot;
   assign msg_tag        = m_tag;
   assign msg_reference  = m_reference;

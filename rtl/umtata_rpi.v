@@ -327,12 +327,12 @@ module umtata_rpi #(
   wire [3:0]  given_tag;
   wire [2:0]  resting_level;
   wire [15:0] resting_quantity;
+  wire [15:0] level_size;
   wire [7:0]  msg_provider;
   wire [6:0]  msg_symbol;
   wire        msg_side;
   wire [2:0]  msg_level;
   wire [15:0] msg_quantity;
-  wire [15:0] msg_minimum;
   wire [8:0]  msg_slot;
   wire [3:0]  msg_tag;
   wire [31:0] msg_reference;
@@ -421,12 +421,12 @@ module umtata_rpi #(
     .given_tag             (given_tag),
     .resting_level         (resting_level),
     .resting_quantity      (resting_quantity),
+    .level_size            (level_size),
     .msg_provider          (msg_provider),
     .msg_symbol            (msg_symbol),
     .msg_side              (msg_side),
     .msg_level             (msg_level),
     .msg_quantity          (msg_quantity),
-    .msg_minimum           (msg_minimum),
     .msg_slot              (msg_slot),
     .msg_tag               (msg_tag),
     .msg_reference         (msg_reference),
@@ -487,7 +487,6 @@ module umtata_rpi #(
     .side             (msg_side),
     .level            (msg_level),
     .quantity         (msg_quantity),
-    .minimum          (msg_minimum),
     .slot             (msg_slot),
     .tag              (msg_tag),
     .reference        (msg_reference),
@@ -495,6 +494,7 @@ module umtata_rpi #(
     .given_tag        (given_tag),
     .resting_level    (resting_level),
     .resting_quantity (resting_quantity),
+    .level_size       (level_size),
     .push             (ack_push),
     .word             (ack_word),
     .ev_add_ok        (ev_add_ok),
