@@ -225,6 +225,16 @@ package book_model_pkg;
       return m;
     endfunction
 
+    // aggregate of one list, capped as the acknowledgments carry it
+    function int level_size(int sym, int sd, int lv);
+      longint sum;
+      int     l;
+      l = list_of(sym, sd, lv);
+      sum = 0;
+      foreach (lists[l][i]) sum += quantity[lists[l][i]];
+      return (sum > 65535) ? 65535 : int'(sum);
+    endfunction
+
     // unlink and free
     function void unlink(int s);
       int l;
@@ -377,12 +387,12 @@ package book_model_pkg;
             lists[list_of(sym, sd, lv)].push_back(s);
             resting++;
             r.alloc_slot = s;
-            e = expect_word(make_tr(T_ADD_ACK, S_OK, prov, sym, sd, lv, s, tag[s], qty, mn,
-                                    rf, 0, r.seq), T_ADD_ACK, S_OK);
+            e = expect_word(make_tr(T_ADD_ACK, S_OK, prov, sym, sd, lv, s, tag[s], qty,
+                                    level_size(sym, sd, lv), rf, 0, r.seq), T_ADD_ACK, S_OK);
             if (!tag_known[s]) e.care &= ~TAG_BITS;
             e.slot = s;
           end else begin
-            e = expect_word(make_tr(T_ADD_ACK, status, prov, sym, sd, lv, 0, 0, qty, mn,
+            e = expect_word(make_tr(T_ADD_ACK, status, prov, sym, sd, lv, 0, 0, qty, 0,
                                     rf, 0, r.seq), T_ADD_ACK, status);
           end
           r.words.push_back(e);
@@ -414,7 +424,8 @@ package book_model_pkg;
             tag[s] = tg;
             tag_known[s] = 1;
             r.words.push_back(expect_word(make_tr(T_CANCEL_ACK, S_OK, prov, sym, sd, rest_level,
-                                                  s, tg, left, 0, rf, 0, r.seq),
+                                                  s, tg, left, level_size(sym, sd, rest_level),
+                                                  rf, 0, r.seq),
                                           T_CANCEL_ACK, S_OK));
           end else begin
             r.words.push_back(expect_word(make_tr(T_CANCEL_ACK, status, prov, sym, sd, 0,

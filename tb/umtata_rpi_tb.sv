@@ -266,6 +266,8 @@ module umtata_rpi_tb;
   int        words_seen     = 0;
   int        md_seen_n      = 0;
   int        reads_checked  = 0;
+  bit        list_capped[int];
+  int        cap_returns    = 0;
 
   // ----------------------------------------------------------------
   // Reset state
@@ -532,6 +534,15 @@ module umtata_rpi_tb;
     // unknown tags learnt
     if (e.slot >= 0 && e.care[93:90] != 4'hf && !$isunknown(d[93:90])) model.learn_tag(e.slot, d[93:90]);
 
+    // level sizes that come back under the cap
+    if ((e.kind == T_ADD_ACK || e.kind == T_CANCEL_ACK) && e.status == S_OK) begin
+      int l;
+      l = book_model::list_of(d[113:107], d[106], d[105:103]);
+      if (list_capped.exists(l) && d[73:58] != 16'hffff) cap_returns++;
+      if (d[73:58] == 16'hffff) list_capped[l] = 1;
+      else list_capped.delete(l);
+    end
+
     // order directory for cancels
     case (e.kind)
       T_ADD_ACK: begin
@@ -728,6 +739,15 @@ module umtata_rpi_tb;
         fail($sformatf("gw_ready high %0d cycles after a message of opcode %0d", cycle - last_accept, last_opcode));
       if (core_bit(0, ENABLE, cycle) == 2'b01) fail("gw_ready high while CTRL.ENABLE is 0");
     end
+    // A registered ready cannot know when the next word comes, so in a paced
+    // section it must be high on every edge from the earliest the spacing allows.
+    if (paced && !gw_ready && core_rel_edges > 8 && core_bit(0, ENABLE, cycle) == 2'b10) begin
+      if (last_accept < 0)
+        fail($sformatf("gw_ready low with ENABLE set and no message taken since reset, gw_valid %b", gw_valid));
+      if (cycle - last_accept >= (last_opcode == OP_RETAIL ? RETAIL_GAP : OTHER_GAP))
+        fail($sformatf("gw_ready low %0d cycles after a message of opcode %0d, gw_valid %b",
+                       cycle - last_accept, last_opcode, gw_valid));
+    end
     if (gw_valid && !gw_ready) begin
       counters.stall(cycle);
       stall_len++;
@@ -805,6 +825,7 @@ module umtata_rpi_tb;
     tr_pass.delete();
     md_pass.delete();
     live.delete();
+    list_capped.delete();
     counters.core_reset(ra);
     model.core_reset();
     last_accept = -1;
@@ -1040,6 +1061,7 @@ module umtata_rpi_tb;
   int gen_add      = 45;
   int gen_cancel   = 20;
   int gen_gap_pct  = 15;
+  int gen_long_pct = 0;
   int gen_count    = 0;
   int axi_mode     = 0;
 
@@ -1073,6 +1095,18 @@ module umtata_rpi_tb;
       k--;
     end
     return 0;
+  endfunction
+
+  // Shuffled from the run's seed, so that every simulator sends the same order
+  function automatic void shuffle_orders(ref order_t deck[$]);
+    for (int i = deck.size() - 1; i > 0; i--) begin
+      int     j;
+      order_t t;
+      j = range(0, i);
+      t = deck[i];
+      deck[i] = deck[j];
+      deck[j] = t;
+    end
   endfunction
 
   function automatic bit [95:0] random_add(int sym);
@@ -1168,7 +1202,10 @@ module umtata_rpi_tb;
     else if (r < gen_retail + gen_add) g.data = random_add(sym);
     else if (r < gen_retail + gen_add + gen_cancel) g.data = random_cancel();
     else g.data = random_bad(sym);
-    g.gap = (range(0, 99) < gen_gap_pct) ? range(1, 6) : 0;
+    if (range(0, 99) < gen_gap_pct)
+      g.gap = (gen_long_pct > 0 && range(0, 99) < gen_long_pct) ? range(7, 24) : range(1, 6);
+    else
+      g.gap = 0;
     gen_count++;
     return g;
   endfunction
@@ -1543,6 +1580,47 @@ module umtata_rpi_tb;
     if (mean != want) fail($sformatf("%s is %.2f, not %0d", figure, mean, want));
   endfunction
 
+  // Quantities that keep a list of six orders near the level-size cap
+  function automatic int stream_quantity();
+    int r;
+    r = range(0, 99);
+    if (r < 45) return range(1, 3000);
+    if (r < 80) return range(3000, 20000);
+    return range(20000, 65535);
+  endfunction
+
+  // Adds on eight lists, each paired with the cancel of the add lag pairs
+  // earlier, after the orders already resting have been cancelled.
+  task automatic cancel_stream(int pairs, int lag);
+    order_t    old[$];
+    bit [31:0] fifo[$];
+    int        done;
+    foreach (live[s]) old.push_back(live[s]);
+    foreach (old[i]) void'(send(cancel_word(old[i])));
+    wait_idle();
+
+    done = 0;
+    while (done < pairs) begin
+      if (gw_q.size() < 2) begin
+        int qty;
+        qty = stream_quantity();
+        fifo.push_back(send_add(range(0, 7), 64 + range(0, 1), range(0, 1), range(6, 7), qty,
+                                range(1, qty < 4 ? qty : 4)));
+        if (fifo.size() > lag) begin
+          bit [31:0] r;
+          r = fifo.pop_front();
+          if (!ack_slot.exists(r)) fail($sformatf("add %h of the stream not acknowledged", r));
+          void'(send_cancel_of(r));
+          done++;
+        end
+      end
+      tick();
+    end
+    wait_idle();
+    foreach (fifo[i]) void'(send_cancel_of(fifo[i]));
+    wait_idle();
+  endtask
+
   task automatic test_workload();
     order_t book[$];
     power_up();
@@ -1576,10 +1654,15 @@ module umtata_rpi_tb;
     sustain_stop("add_interval_cycles", OTHER_GAP);
     read_counters();
 
+    // over 4,096 cancels, so that CANCEL_COUNT bit 12 is read set
+    cancel_stream(4000, 48);
+    read_counters();
+
     // mixed traffic, offered at random times
     gen_base = 0;
     gen_symbols = 64;
     gen_gap_pct = 50;
+    gen_long_pct = 25;
     gen_count = 0;
     gen_mode = 1;
     while (gen_count < 400) tick();
@@ -1701,6 +1784,38 @@ module umtata_rpi_tb;
     void'(send_retail(8, 3, 0, 5, 45));
     wait_idle();
 
+    // level sizes over the cap and back, by cancels and by fills
+    begin
+      bit [31:0] r[7];
+      r[0] = send_add(1, 12, 0, 3, 30000, 1);
+      r[1] = send_add(2, 12, 0, 3, 30000, 20000);
+      r[2] = send_add(3, 12, 0, 3, 5535, 1);
+      r[3] = send_add(4, 12, 0, 3, 1, 1);
+      r[4] = send_add(5, 12, 0, 3, 65535, 1);
+      r[6] = send_add(6, 12, 0, 2, 700, 1);
+      void'(send_add(6, 12, 1, 3, 900, 1));
+      wait_idle();
+      void'(send_cancel_of(r[4]));
+      void'(send_cancel_of(r[3]));
+      void'(send_cancel_of(r[2]));
+      void'(send_add(5, 12, 0, 3, 6000, 1));
+      void'(send_retail(9, 12, 1, 3, 1000));
+      r[5] = send_add(7, 12, 0, 3, 7, 1);
+      void'(send_retail(9, 12, 1, 3, 39000));
+      void'(send_add(7, 12, 0, 3, 11, 1));
+      void'(send_retail(9, 12, 1, 0, 30500));
+      void'(send_add(7, 12, 0, 2, 13, 1));
+      wait_idle();
+      void'(send_cancel_of(r[1]));
+      void'(send_cancel_of(r[5]));
+      void'(send_cancel_of(r[6]));
+      void'(send_retail(9, 12, 1, 0, 65535));
+      void'(send_add(7, 12, 0, 3, 17, 1));
+      void'(send_retail(9, 12, 0, 3, 900));
+      void'(send_add(7, 12, 1, 3, 19, 1));
+      wait_idle();
+    end
+
     // every level and least level
     for (int sd = 0; sd < 2; sd++)
       for (int least = 7; least >= 0; least--) begin
@@ -1795,6 +1910,33 @@ module umtata_rpi_tb;
       void'(send(make_cancel(7, 8, 1, 300, 0, new_ref())));
       wait_idle();
     end
+    read_counters();
+
+    // whole pool on one list, cancelled down in random order
+    // The aggregate reaches 512 x 65,535, so every bit of it is carried.
+    core_reset(4);
+    wait_idle();
+    for (int i = 0; i < SLOTS; i++) void'(send_add(i % 8, 13, 1, 7, (i % 5 == 2) ? range(1, 65535) : 65535, 1));
+    void'(send_add(8, 13, 1, 7, 10, 1));
+    wait_idle();
+    void'(send_retail(10, 13, 0, 7, 65535));
+    void'(send_retail(10, 13, 0, 7, 40000));
+    begin
+      order_t deck[$];
+      wait_idle();
+      foreach (live[s]) deck.push_back(live[s]);
+      shuffle_orders(deck);
+      foreach (deck[i]) void'(send(cancel_word(deck[i])));
+    end
+    void'(send_add(8, 13, 1, 7, 10, 1));
+    void'(send_add(8, 13, 1, 7, 20, 1));
+    wait_idle();
+
+    // a core reset empties a list's aggregate
+    core_reset(4);
+    wait_idle();
+    void'(send_add(8, 13, 1, 7, 30, 1));
+    wait_idle();
     read_counters();
   endtask
 
@@ -1937,14 +2079,7 @@ module umtata_rpi_tb;
     begin
       order_t deck[$];
       foreach (live[s]) deck.push_back(live[s]);
-      for (int i = deck.size() - 1; i > 0; i--) begin
-        int j;
-        order_t t;
-        j = range(0, i);
-        t = deck[i];
-        deck[i] = deck[j];
-        deck[j] = t;
-      end
+      shuffle_orders(deck);
       for (int i = 0; i < 3 * SLOTS / 4; i++) void'(send(cancel_word(deck[i])));
     end
     wait_idle();
@@ -2323,6 +2458,8 @@ module umtata_rpi_tb;
     wait_idle();
     read_counters();
     wait_idle();
+    if ((test_name == "workload" || test_name == "limits") && cap_returns == 0)
+      fail("no level size came back under the cap");
     if (lat_count > 0) begin
       $display("FIGURE retail_latency_max_cycles %0d", lat_max);
       $display("FIGURE retail_latency_min_cycles %0d", lat_min);
@@ -2330,6 +2467,7 @@ module umtata_rpi_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("%0d messages, %0d trade-reporting words, %0d indicator words, %0d AXI accesses, %0d reads judged, %0d core and %0d AXI resets",
              accept_count, words_seen, md_seen_n, axi_ops, reads_checked, core_resets, axi_resets);
+    $display("%0d level sizes back under the cap", cap_returns);
     finished = 1;
     $display("BENCH PASS");
     $finish;
