@@ -43,6 +43,9 @@ module ingress_decode #(
   output [31:0]  reference,
   output [21:0]  seq_number,
 
+  // slot field on the gateway, a cycle ahead of the ingress register
+  output [8:0]   gateway_slot,
+
   output         ev_stall
 );
 
@@ -154,6 +157,8 @@ module ingress_decode #(
   assign tag        = word_q[47:44];
   assign reference  = word_q[40:9];
   assign seq_number = seq_q;
+
+  assign gateway_slot = gw_data[56:48];
 
   assign is_retail = (opcode == 4'd1);
   assign is_add    = (opcode == 4'd2);

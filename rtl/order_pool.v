@@ -31,7 +31,7 @@ module order_pool (
 
   // reads for the next message, registered on the edge after cycle 0
   input          read_capture,
-  input  [8:0]   read_slot,
+  input  [8:0]   gateway_slot,
   input  [7:0]   read_flags_index,
   output         used_read,
   output [8:0]   prev_read,
@@ -114,16 +114,16 @@ module order_pool (
     end
   endgenerate
 
-  // resting-order count
+  // Resting-order count. The change is one condition and a select,
+  // because two exclusive conditions were read as a parallel choice with
+  // an unknown default by the equivalence reference.
   reg [9:0] resting_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       resting_q <= 10'd0;
-    end else if (take_valid & ~free_valid) begin
-      resting_q <= resting_q + 1'b1;
-    end else if (free_valid & ~take_valid) begin
-      resting_q <= resting_q - 1'b1;
+    end else if (take_valid != free_valid) begin
+      resting_q <= take_valid ? resting_q + 1'b1 : resting_q - 1'b1;
     end
   end
 
@@ -317,6 +317,16 @@ module order_pool (
   // ---------------------------------------------------------------
   // Array reads
   // ---------------------------------------------------------------
+
+  // The slot field is copied from the gateway on every edge, so that the
+  // 512-way selects start from a register next to the arrays. Whenever
+  // read_capture is high the copy holds the word that the ingress
+  // register took on the same edge.
+  reg  [8:0] read_slot;
+
+  always @(posedge clk) begin
+    read_slot <= gateway_slot;
+  end
 
   // The arrays are read in the cycle the message sits in the ingress
   // register, so the wide selects have a cycle of their own before the

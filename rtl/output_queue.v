@@ -100,7 +100,21 @@ module output_queue #(
     end
   end
 
-  assign data_next = buffer_empty ? push_data : buffer[read_index];
+  // The read loops over the entries, so that an index past the last one
+  // gives zero and not an unknown value.
+  reg [WIDTH-1:0] buffer_word;
+
+  always @(*) begin : read_buffer
+    integer k;
+    buffer_word = {WIDTH{1'b0}};
+    for (k = 0; k < BUFFER_DEPTH; k = k + 1) begin
+      if (read_index == k[INDEX_WIDTH-1:0]) begin
+        buffer_word = buffer[k];
+      end
+    end
+  end
+
+  assign data_next = buffer_empty ? push_data : buffer_word;
   assign data_load = load & (push | ~buffer_empty);
 
   always @(posedge clk) begin

@@ -58,7 +58,6 @@ module sweep_engine #(
   output         free_valid,
   output [8:0]   free_slot,
   output         read_capture,
-  output [8:0]   read_slot,
   output [7:0]   read_flags_index,
   input          used_read,
   output         prev_write,
@@ -258,7 +257,6 @@ module sweep_engine #(
   reg         a_empty;
   reg         a_pending;
   reg         c_ok;
-  reg  [2:0]  c_status;
   reg  [8:0]  c_next;
   reg  [15:0] c_quantity;
   reg  [2:0]  c_level;
@@ -308,7 +306,6 @@ module sweep_engine #(
       a_tag      <= record_tag + 1'b1;
       a_empty    <= ~flags_read[m_level];
       c_ok       <= m_ok & cancel_match;
-      c_status   <= ~m_ok ? m_status : (cancel_match ? STATUS_OK : STATUS_NOT_FOUND);
       c_next     <= record_next;
       c_quantity <= record_quantity;
       c_level    <= record_level;
@@ -804,7 +801,6 @@ module sweep_engine #(
   assign free_slot  = cancel_commit ? m_slot : d_slot;
 
   assign read_capture     = message_valid;
-  assign read_slot        = slot;
   assign read_flags_index = {symbol, side ^ is_retail};
 
   assign prev_write       = add_tail_write | (cancel_commit & ~cancel_is_tail) |
@@ -834,7 +830,7 @@ module sweep_engine #(
   assign ack_valid        = step3 & ~m_retail;
   assign ack_is_add       = m_add;
   assign ack_is_cancel    = m_cancel;
-  assign ack_status       = m_cancel ? c_status : m_status;
+  assign ack_status       = (m_cancel & m_ok & ~c_ok) ? STATUS_NOT_FOUND : m_status;
   assign given_tag        = a_tag;
   assign resting_level    = cancel_level;
   assign resting_quantity = cancel_quantity;

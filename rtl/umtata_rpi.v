@@ -165,6 +165,7 @@ module umtata_rpi #(
   wire [3:0]  tag;
   wire [31:0] reference;
   wire [21:0] seq_number;
+  wire [8:0]  gateway_slot;
 
   ingress_decode #(
     .SWEEP_DEPTH (SWEEP_DEPTH)
@@ -197,6 +198,7 @@ module umtata_rpi #(
     .tag              (tag),
     .reference        (reference),
     .seq_number       (seq_number),
+    .gateway_slot     (gateway_slot),
     .ev_stall         (ev_stall)
   );
 
@@ -256,7 +258,6 @@ module umtata_rpi #(
   wire        free_valid;
   wire [8:0]  free_slot;
   wire        read_capture;
-  wire [8:0]  read_slot;
   wire [7:0]  read_flags_index;
   wire        used_read;
   wire        prev_write;
@@ -290,7 +291,7 @@ module umtata_rpi #(
     .free_slot         (free_slot),
     .resting_orders    (resting_orders),
     .read_capture      (read_capture),
-    .read_slot         (read_slot),
+    .gateway_slot      (gateway_slot),
     .read_flags_index  (read_flags_index),
     .used_read         (used_read),
     .prev_read         (prev_read),
@@ -390,7 +391,6 @@ module umtata_rpi #(
     .free_valid            (free_valid),
     .free_slot             (free_slot),
     .read_capture          (read_capture),
-    .read_slot             (read_slot),
     .read_flags_index      (read_flags_index),
     .used_read             (used_read),
     .prev_write            (prev_write),
