@@ -1722,6 +1722,59 @@ module umtata_rpi_tb;
   // ----------------------------------------------------------------
   // Limits: pool, depth, minimum sizes, levels, statuses
   // ----------------------------------------------------------------
+  // A retail sweep that fills on level top and reads its last resting order
+  // on level last, then an add and a cancel on each of the two lists.
+  //   mode 0  head partly filled
+  //   mode 1  head filled, next order partly filled
+  //   mode 2  head filled, next order skipped
+  //   mode 3  head filled, the rest skipped down to level last
+  //   mode 4  head filled, next order skipped, partial fill on level last
+  task automatic sweep_then_update(int sd, int mode, int top, int last, bit cancel_first);
+    bit [31:0] head, next, low_head;
+    bit [31:0] keep[2];
+    int        lv[2];
+    int        lists;
+    int        symbol = 16;
+    head = send_add(1, symbol, sd, top, 10, 1);
+    next = send_add(2, symbol, sd, top, 40, (mode == 1) ? 1 : 30);
+    if (mode >= 3) begin
+      low_head = send_add(3, symbol, sd, last, (mode == 3) ? 60 : 10, (mode == 3) ? 50 : 1);
+      void'(send_add(4, symbol, sd, last, 50, (mode == 3) ? 40 : 1));
+    end
+    wait_idle();
+
+    void'(send_retail(11, symbol, 1 - sd, last, (mode == 0) ? 4 : 14));
+    lv[0] = top;
+    keep[0] = (mode == 0) ? head : next;
+    lv[1] = last;
+    keep[1] = low_head;
+    lists = (mode >= 3) ? 2 : 1;
+    for (int i = 0; i < lists; i++) begin
+      if (cancel_first) void'(send_cancel_of(keep[i]));
+      void'(send_add(5, symbol, sd, lv[i], 5 + lv[i], 1));
+      if (!cancel_first) void'(send_cancel_of(keep[i]));
+    end
+    wait_idle();
+
+    // empty both lists for the next case
+    begin
+      order_t left[$];
+      foreach (live[s]) if (live[s].symbol == symbol) left.push_back(live[s]);
+      foreach (left[i]) void'(send(cancel_word(left[i])));
+    end
+    wait_idle();
+  endtask
+
+  task automatic sweeps_on_every_level();
+    for (int sd = 0; sd < 2; sd++)
+      for (int mode = 0; mode < 5; mode++)
+        for (int top = 0; top < 8; top++)
+          for (int last = (mode < 3) ? top : 0; last <= top; last++) begin
+            if (mode >= 3 && last == top) continue;
+            sweep_then_update(sd, mode, top, last, (sd + mode + top + last) % 2);
+          end
+  endtask
+
   task automatic test_limits();
     bit [31:0] refs[$];
     bit [31:0] v;
@@ -1827,6 +1880,9 @@ module umtata_rpi_tb;
     for (int lv = 0; lv < 8; lv++) void'(send_add(5, 4, 1, lv, 10, 1));
     for (int least = 7; least >= 0; least--) void'(send_retail(9, 4, 0, least, 3));
     wait_idle();
+
+    // level sizes after sweeps that end on every level
+    sweeps_on_every_level();
 
     // unknown opcodes
     for (int op = 0; op < 16; op++) begin
@@ -1943,6 +1999,87 @@ module umtata_rpi_tb;
   // ----------------------------------------------------------------
   // Corner cases
   // ----------------------------------------------------------------
+  // Message kinds of the pair section
+  //    0  retail order with fills
+  //    1  retail order with quantity 0
+  //    2  add on the swept list
+  //    3  add that a later cancel takes back
+  //    4  add with minimum size 0
+  //    5  cancel of a kind 3 add, or of a free slot
+  //    6  cancel from another provider
+  //    7  unknown opcode
+  //    8  retail order on an empty side
+  //    9  retail order on a halted symbol
+  //   10  add on a halted symbol
+  localparam int PAIR_KINDS = 11;
+  bit [31:0] pair_adds[$];
+
+  function automatic bit [95:0] pair_word(int kind);
+    order_t o;
+    case (kind)
+      0: return retail_word(20, 110, 1, 0, 3);
+      1: return retail_word(21, 110, 1, 0, 0);
+      2: return add_word(1, 110, 0, range(0, 7), 2, 1);
+      3: begin
+        bit [95:0] w;
+        w = add_word(2, 111, 0, range(0, 7), 5, 1);
+        pair_adds.push_back(gw_ref(w));
+        return w;
+      end
+      4: return add_word(1, 110, 0, 3, 10, 0);
+      5: if (pair_adds.size() != 0 && ack_slot.exists(pair_adds[0])) begin
+        bit [31:0] r;
+        r = pair_adds.pop_front();
+        o.slot = ack_slot[r];
+        o.tag = ack_tag[r];
+        o.provider = 2;
+        o.symbol = 111;
+        o.side = 0;
+        return cancel_word(o);
+      end else return make_cancel(2, 111, 0, 511, 0, new_ref());
+      6: begin
+        o.slot = (pair_adds.size() != 0 && ack_slot.exists(pair_adds[0])) ? ack_slot[pair_adds[0]] : 0;
+        o.tag = (pair_adds.size() != 0 && ack_slot.exists(pair_adds[0])) ? ack_tag[pair_adds[0]] : 0;
+        o.provider = 3;
+        o.symbol = 111;
+        o.side = 0;
+        return cancel_word(o);
+      end
+      7: return make_gw(0, 4, 110, 1, 0, 0, 0, new_ref());
+      8: return retail_word(22, 110, 0, 0, 5);
+      9: return retail_word(23, 112, 1, 0, 5);
+      default: return add_word(1, 112, 0, 4, 5, 1);
+    endcase
+  endfunction
+
+  // Each offer delay runs the kinds as a cyclic de Bruijn sequence of
+  // order 2, so that every ordered pair follows once at that delay.
+  task automatic kind_pairs();
+    int order[$];
+    for (int i = 0; i < PAIR_KINDS; i++) begin
+      order.push_back(i);
+      for (int j = i + 1; j < PAIR_KINDS; j++) begin
+        order.push_back(i);
+        order.push_back(j);
+      end
+    end
+    order.push_back(0);
+
+    axi_write(A_HALT0 + 12, 32'h1 << (112 - 96));
+    tick(8);
+    paced = 1;
+    for (int gap = 0; gap <= 25; gap++) begin
+      foreach (order[i]) begin
+        while (gw_q.size() != 0) tick();
+        void'(send(pair_word(order[i]), gap));
+      end
+      wait_idle();
+    end
+    paced = 0;
+    axi_write(A_HALT0 + 12, 0);
+    tick(8);
+  endtask
+
   task automatic test_corners();
     bit [31:0] a, b, c, d;
     power_up();
@@ -2102,6 +2239,12 @@ module umtata_rpi_tb;
     gen_mode = 0;
     wait_idle();
     paced = 0;
+    read_counters();
+
+    // every ordered pair of message kinds at every offer delay
+    core_reset(4);
+    wait_idle();
+    kind_pairs();
     read_counters();
 
     // counter clears at every clk_core phase
@@ -2362,6 +2505,35 @@ module umtata_rpi_tb;
     foreach (bad[i]) begin
       axi_write(bad[i], 32'hffff_ffff);
       axi_read(bad[i], v);
+    end
+
+    // error responses, then an AXI reset, then OKAY
+    // Each first access after the reset has a response and data unlike the
+    // last one before it, so a value held across the reset shows.
+    for (int k = 0; k < 12; k++) begin
+      axi_op held;
+      held = null;
+      case (k % 4)
+        0: axi_read(bad[k % bad.size()], v);
+        1: begin
+          axi_write(A_ID, 32'hffff_ffff);
+          axi_read(bad[k % bad.size()], v);
+        end
+        2: begin
+          axi_read(bad[k % bad.size()], v);
+          held = axi_op_new(0, bad[(k + 1) % bad.size()], 0, 4'hf, 0, 0, 60);
+        end
+        default: begin
+          axi_write(bad[k % bad.size()], 32'hffff_ffff);
+          axi_read(A_ID, v);
+          held = axi_op_new(1, bad[(k + 1) % bad.size()], 32'hffff_ffff, 4'hf, 0, 0, 60);
+        end
+      endcase
+      if (held != null) tick(12);
+      axi_reset(4 + k % 3, 0.2 + 0.25 * (k % 3));
+      axi_read((k % 4 == 3) ? A_CTRL : A_ID, v);
+      axi_write(A_CTRL, 1);
+      tick(8);
     end
 
     // channel orders and response delays
