@@ -46,8 +46,18 @@ EARLY_INPUT    ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-signoff: synth
-	signoff run $(SIGNOFF_CONFIG)
+# The whole layout is built to GDS first. The project's own checks run
+# whatever the verdict, and any failure fails the target.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS    = reset-sim scan-sim slvt-share check-floorplan $(HANDOFF_CHECKS)
+
+signoff: layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # ================================================================
 # Clean

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # flow.mk
-# Layout stages of umtata_rpi, from kit rules to placement
+# Layout stages of umtata_rpi, from kit rules to GDS
 # ------------------------------------------------------------------
 
 # ==================================================================
@@ -15,10 +15,11 @@ PNR_CPUS      ?= 0-7
 FLOW_DESIGN   ?= umtata_rpi
 FLOW_NETLIST  ?= $(or $(SYNTH_NETLIST),build/synth/$(FLOW_DESIGN).v)
 FLOW_SDC      ?= constraints/$(FLOW_DESIGN).func.sdc
+FLOW_SCAN_SDC ?= constraints/$(FLOW_DESIGN).shift.sdc
 FLOW_RESULTS  ?= build/pnr
 FLOW_KIT      ?= build/kit
 
-export FLOW_DESIGN FLOW_NETLIST FLOW_SDC FLOW_RESULTS FLOW_KIT
+export FLOW_DESIGN FLOW_NETLIST FLOW_SDC FLOW_SCAN_SDC FLOW_RESULTS FLOW_KIT
 export FLOW_THREADS = $(PNR_THREADS)
 
 BLOCK_DIR     := flow/$(FLOW_DESIGN)
@@ -53,6 +54,11 @@ $(KIT_RULES): flow/rules/kit_rules.tcl $(BLOCK_DIR)/setup.tcl
 
 FLOORPLAN_OUT := $(addprefix $(FLOW_RESULTS)/,1_floorplan.odb 1_floorplan.def)
 PLACE_OUT     := $(addprefix $(FLOW_RESULTS)/,2_place.odb 2_place.def 2_place.v)
+CTS_OUT       := $(addprefix $(FLOW_RESULTS)/,3_cts.odb 3_cts.def)
+GROUTE_OUT    := $(addprefix $(FLOW_RESULTS)/,4_1_global_route.odb 4_1_global_route.def 4_1_global_route.guide)
+ROUTE_OUT     := $(addprefix $(FLOW_RESULTS)/,4_2_route.odb 4_2_route.def)
+FILL_OUT      := $(addprefix $(FLOW_RESULTS)/,4_3_fill.odb 4_3_fill.def)
+FINAL_OUT     := $(addprefix $(FLOW_RESULTS)/,final.odb final.def final.v final.spef)
 
 $(FLOORPLAN_OUT) &: $(FLOW_NETLIST) $(SETUP_FILES) $(KIT_RULES) $(FLOW_SDC) \
     flow/lib/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl flow/lib/power_grid.tcl
@@ -73,14 +79,68 @@ $(PLACE_OUT) &: $(FLOW_RESULTS)/2_3_repair_design.odb $(STAGE_FILES) \
     flow/lib/detail_place.tcl flow/lib/report.tcl
 	$(call run_stage,detail_place)
 
+# Behind the tree every stage times the slow and fast corners.
+TREE_FILES    := $(STAGE_FILES) flow/lib/open_tree_stage.tcl
+
+$(FLOW_RESULTS)/3_1_clock_tree.odb: $(FLOW_RESULTS)/2_place.odb $(STAGE_FILES) \
+    flow/lib/clock_tree.tcl $(BLOCK_DIR)/clock.tcl
+	$(call run_stage,clock_tree)
+
+$(FLOW_RESULTS)/3_2_clock_repair.odb: $(FLOW_RESULTS)/3_1_clock_tree.odb $(TREE_FILES) \
+    flow/lib/clock_repair.tcl flow/lib/report.tcl
+	$(call run_stage,clock_repair)
+
+$(CTS_OUT) &: $(FLOW_RESULTS)/3_2_clock_repair.odb $(TREE_FILES) $(FLOW_SCAN_SDC) \
+    flow/lib/shift_hold.tcl
+	$(call run_stage,shift_hold)
+
+$(GROUTE_OUT) &: $(FLOW_RESULTS)/3_cts.odb $(TREE_FILES) \
+    flow/lib/global_route.tcl flow/lib/report.tcl
+	$(call run_stage,global_route)
+
+$(ROUTE_OUT) &: $(FLOW_RESULTS)/4_1_global_route.odb $(TREE_FILES) flow/lib/detail_route.tcl
+	$(call run_stage,detail_route)
+
+$(FILL_OUT) &: $(FLOW_RESULTS)/4_2_route.odb $(TREE_FILES) flow/lib/fill.tcl
+	$(call run_stage,fill)
+
+$(FINAL_OUT) &: $(FLOW_RESULTS)/4_3_fill.odb $(TREE_FILES) \
+    flow/lib/final.tcl flow/lib/report.tcl
+	$(call run_stage,final)
+
+# ==================================================================
+# GDS
+# ==================================================================
+
+# KLayout streams the routed DEF with the platform's layer map and puts
+# the kit's cell layouts in as instances. The SRAM has no layout in the
+# platform and stays an empty cell, which sign-off takes as its LEF pins.
+PYTHON        ?= python3
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+GDS_LIBRARIES := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+TECH_LEF_NAME := asap7_tech_1x_201209.lef
+
+$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.def flow/lib/merge_gds.py $(GDS_LIBRARIES)
+	@mkdir -p $(LOG_DIR)
+	/usr/bin/time -f '%e s, %M kB' -o $(LOG_DIR)/merge_gds.time \
+	    $(PYTHON) flow/lib/merge_gds.py --def $< --top $(FLOW_DESIGN) \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(FLOW_KIT)/lef/$(TECH_LEF_NAME) \
+	    $$(ls $(FLOW_KIT)/lef/*.lef | grep -v $(TECH_LEF_NAME) | sed 's/^/--lef /') \
+	    $(addprefix --gds ,$(GDS_LIBRARIES)) --black-box fakeram_256x64 \
+	    --out $@.partial > $(LOG_DIR)/merge_gds.log 2>&1 \
+	    || { tail -n 20 $(LOG_DIR)/merge_gds.log; rm -f $@.partial; exit 1; }
+	mv $@.partial $@
+	@echo "merge_gds: $$(cat $(LOG_DIR)/merge_gds.time)"
+
 # ==================================================================
 # Picture and own checks
 # ==================================================================
 
-$(FLOW_RESULTS)/2_place.png: $(FLOW_RESULTS)/2_place.def scripts/layout_picture.tcl
+$(FLOW_RESULTS)/%.png: $(FLOW_RESULTS)/%.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
-	    timeout 300 $(OPENROAD_CMD) scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
-	    || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
+	    timeout 600 $(OPENROAD_CMD) scripts/layout_picture.tcl > $(LOG_DIR)/picture_$*.log 2>&1 \
+	    || { tail -n 20 $(LOG_DIR)/picture_$*.log; exit 1; }
 
 # The check reads whatever DEFs are there and fails on a missing one.
 check-floorplan:
@@ -97,7 +157,7 @@ check-floorplan:
 # Targets
 # ==================================================================
 
-.PHONY: kit floorplan place layout-picture check-floorplan
+.PHONY: kit floorplan place cts global-route route fill final gds layout layout-picture check-floorplan
 
 kit: $(KIT_RULES)
 
@@ -105,4 +165,29 @@ floorplan: $(FLOORPLAN_OUT)
 
 place: $(PLACE_OUT) $(FLOW_RESULTS)/2_place.png
 
-layout-picture: $(FLOW_RESULTS)/2_place.png
+cts: $(CTS_OUT)
+
+global-route: $(GROUTE_OUT)
+
+route: $(ROUTE_OUT)
+
+fill: $(FILL_OUT)
+
+final: $(FINAL_OUT)
+
+gds: $(FLOW_RESULTS)/final.gds
+
+layout: place gds $(FLOW_RESULTS)/final.png
+
+layout-picture: $(FLOW_RESULTS)/2_place.png $(FLOW_RESULTS)/final.png
+
+# ==================================================================
+# Hand-off checks
+# ==================================================================
+
+# The rule and clock reports come with the hand-off targets, once
+# those are part of the flow.
+ifneq ($(wildcard flow/handoff.mk),)
+include flow/handoff.mk
+HANDOFF_CHECKS := rule-report clock-report
+endif

@@ -57,3 +57,41 @@ input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
+
+# ------------------------------------------------------------------
+# Scan and test structures
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flops become scan flops and the chains are stitched after placement, so the synthesized netlist has the scan ports tied off"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk_core tree to the clk_axi tree"
+
+# ------------------------------------------------------------------
+# Reset crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, asserted at the port and released through two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["shift"]
+reason = "the reset synchronizers stay out of the scan chains, so shift mode sees the same reset paths"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

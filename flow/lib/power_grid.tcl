@@ -49,10 +49,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch $strap_pitch \
   -spacing [expr {$pair_step - 0.120}] -offset [strap_offset $m7_reserved $m7_pitch $core_x]
+
+# A second set of M5 straps midway between the first gives each SRAM
+# twice the landings on its M4 supply pins. With one set, the SRAM
+# pins dropped 2.07% at sign-off against 0.5% at the cells around.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch $strap_pitch \
+  -spacing [expr {$pair_step - 0.120}] \
+  -offset [expr {[strap_offset $m7_reserved $m7_pitch $core_x] + $strap_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width 0.032 -pitch $strap_pitch \
   -spacing [expr {$pair_step - 0.032}] -offset [strap_offset $m6_reserved $m6_pitch $core_y]
+# An M7 strap would end flush with the last cut under the first and last
+# M8 straps, where the deck wants 11 nm of enclosure, so the M7 straps
+# run on to the die edge.
 add_pdn_stripe -grid core -layer M7 -width 0.032 -pitch $strap_pitch \
-  -spacing [expr {$pair_step - 0.032}] -offset [strap_offset $m7_reserved $m7_pitch $core_x]
+  -spacing [expr {$pair_step - 0.032}] -offset [strap_offset $m7_reserved $m7_pitch $core_x] \
+  -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch $mesh_pitch \
   -spacing [expr {$mesh_step - 1.600}] -offset [strap_offset $m6_reserved $m6_pitch $core_y]
 add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch $mesh_pitch \

@@ -17,6 +17,21 @@ foreach lef $cell_lefs {
 }
 read_lef $kit/lef/[file tail $macro_lef]
 
-foreach lib $slow_libs {
-  read_liberty $lib
+# ------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------
+
+# Stages from the clock tree on time the slow and fast corners together.
+# The fast files are the slow ones of the same flavours, and the SRAM
+# has one typical view that serves both.
+if {[info exists stage_corners]} {
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+  }
+} else {
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
 }

@@ -1,11 +1,15 @@
 # ------------------------------------------------------------------
 # repair_design.tcl
-# Stage 2_3: slew, load and fanout repair after placement
+# Stage 2_3: port buffers, slew and load repair
 # ------------------------------------------------------------------
 
 source flow/$::env(FLOW_DESIGN)/setup.tcl
 set previous_stage 2_2_global_place
 source flow/lib/open_stage.tcl
+
+# Every port that switches gets a buffer of its own, so no port pin
+# meets logic directly. Clock ports are left to the tree.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
 estimate_parasitics -placement
 repair_design

@@ -3,7 +3,15 @@
 # Timing, area and scan reports of a stage
 # ------------------------------------------------------------------
 
-estimate_parasitics -placement
+# Stages up to placement report on placement estimates. Later ones set
+# parasitics to -global_routing, or to extracted once they have read
+# their own.
+if {![info exists parasitics]} {
+  set parasitics -placement
+}
+if {$parasitics ne "extracted"} {
+  estimate_parasitics $parasitics
+}
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
@@ -45,6 +53,10 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[string match FILLER* [$master getName]]} {
+    dict incr counts fill
     continue
   }
   set cell_area [expr {$cell_area + $area}]

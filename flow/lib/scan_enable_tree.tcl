@@ -49,7 +49,7 @@ while {[llength $loads] > $enable_fanout} {
   set index 0
   foreach group [split_loads $loads $enable_fanout] {
     set name "${scan_enable}_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $enable_buffer $name]
+    set buffer [odb::dbInst_create $block $enable_buffer "${name}_buffer"]
     set net [odb::dbNet_create $block $name]
     set sum_x 0
     set sum_y 0

@@ -1,0 +1,166 @@
+# ------------------------------------------------------------------
+# clock_tree.tcl
+# Stage 3_1: clock trunk, leaf trees and SRAM clocks
+# ------------------------------------------------------------------
+
+source flow/$::env(FLOW_DESIGN)/setup.tcl
+set stage_corners {slow fast}
+set previous_stage 2_place
+source flow/lib/open_stage.tcl
+
+# The kit prices clock wires at 51 ohm per um. Trees are routed on M5
+# and above (19 ohm per um on M5), so the estimate takes M5.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Trunk and leaf trees
+# ------------------------------------------------------------------
+
+# The block's own file takes the SRAM clocks off and builds the trunk.
+source flow/$design/clock.tcl
+
+# The trunk is kept as it stands, and the tree builder grows the leaf
+# clusters under its taps. Given the tap nets as its only roots, it
+# would leave the gated branches unbalanced against the free ones.
+set_dont_touch [get_cells $trunk_instances]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $trunk_buffer \
+  -sink_clustering_size $clock_leaf_fanout -max_skew $clock_max_skew -apply_ndr none
+
+# ------------------------------------------------------------------
+# SRAM clocks beside the nearest leaf
+# ------------------------------------------------------------------
+
+# A leaf is a tree buffer that drives register clock pins of clk_core.
+# Each SRAM gets a buffer of its own at its clock pin, driven from the
+# same net as the nearest leaf, so it is clocked with the registers
+# around it. Hung on the leaf itself, the wire to a far SRAM slowed
+# the edges of every register on that leaf.
+set macro_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+
+proc clock_pin_centre {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend found $inst
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend found {*}[tree_buffers $output]
+    }
+  }
+  return $found
+}
+
+set leaves {}
+foreach inst [tree_buffers [[$block findBTerm $trunk_clock] getNet]] {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves [list $inst {*}[clock_pin_centre [$inst findITerm Y]]]
+      break
+    }
+  }
+}
+
+set macro_clock_buffers {}
+foreach entry $detached {
+  lassign $entry iterm old_net
+  lassign [clock_pin_centre $iterm] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_buffer leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf_buffer
+      set best_distance $distance
+    }
+  }
+  set macro [$iterm getInst]
+  set name "[$macro getName]_clock"
+  set buffer [odb::dbInst_create $block $macro_buffer "${name}_buffer"]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend macro_clock_buffers "${name}_buffer"
+  puts [format "clock tree: %s beside leaf %s, %.1f um away" [$macro getName] [$best getName] \
+    [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
+set_dont_touch [get_cells $macro_clock_buffers]
+
+# ------------------------------------------------------------------
+# clk_axi balanced to clk_core
+# ------------------------------------------------------------------
+
+# clk_axi has a few hundred registers and a short tree. Buffers go in
+# at its port, one at a time, until its mean insertion delay at the
+# slow corner is less than 8 ps short of that of clk_core, so the trees
+# meet at their nominal insertion delay and the crossings are left with
+# the port skew that the constraints allow for.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set ns [expr {[sta::unit_scale time] / 1e-9}]
+set core_arrival [expr {[mean_clock_arrival clk_core slow] * $ns}]
+set axi_port [$block findBTerm clk_axi]
+set axi_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set axi_delay {}
+set delay_buffers 0
+while {1} {
+  set axi_arrival [expr {[mean_clock_arrival clk_axi slow] * $ns}]
+  puts [format "clock tree: mean insertion clk_core %.1f ps, clk_axi %.1f ps" \
+    [expr {1000 * $core_arrival}] [expr {1000 * $axi_arrival}]]
+  if {$core_arrival - $axi_arrival < 0.008 || $delay_buffers >= 40} {
+    break
+  }
+  set net [$axi_port getNet]
+  set name "clk_axi_delay_$delay_buffers"
+  set buffer [odb::dbInst_create $block $axi_master "${name}_buffer"]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [$axi_port getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + $delay_buffers * 270}]
+  $buffer setPlacementStatus PLACED
+  lappend axi_delay "${name}_buffer"
+  incr delay_buffers
+  estimate_parasitics -placement
+}
+if {[llength $axi_delay]} {
+  set_dont_touch [get_cells $axi_delay]
+}
+
+# ------------------------------------------------------------------
+# Legalize and save
+# ------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+report_clock_skew > $reports/3_1_clock_tree.skew.rpt
+write_db  $results/3_1_clock_tree.odb

@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------
+# global_route.tcl
+# Stage 4_1: global route and repair on routed estimates
+# ------------------------------------------------------------------
+
+source flow/$::env(FLOW_DESIGN)/setup.tcl
+set previous_stage 3_cts
+source flow/lib/open_tree_stage.tcl
+
+# ------------------------------------------------------------------
+# Layer capacity
+# ------------------------------------------------------------------
+
+# The overflow of earlier routes lay on M2 and M4 at the mouths of the
+# channels under the north macro row. M2 holds a third of its tracks
+# back for pin access, and the layers from M4 up give the global router
+# nearly all of theirs, where the stock setting held back a quarter.
+set_global_routing_layer_adjustment M2    0.35
+set_global_routing_layer_adjustment M3    0.30
+set_global_routing_layer_adjustment M4-M7 0.05
+
+# ------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------
+
+global_route -congestion_iterations 100 -congestion_report_file $reports/4_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+set ns [expr {[sta::unit_scale time] / 1e-9}]
+puts [format "global route: before repair, setup %.3f ns, hold %.3f ns" \
+  [expr {[sta::worst_slack -max] * $ns}] [expr {[sta::worst_slack -min] * $ns}]]
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+set setup_margin 5
+set hold_margin  10
+
+# The scan enable is held at 0 by case analysis, and the timer gives a
+# constant net no slew, so the enable tree would never be repaired.
+# Slew and load are repaired with the case analysis lifted, to 90% of
+# their limits.
+global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports $scan_enable]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/4_1_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------
+# Save
+# ------------------------------------------------------------------
+
+write_db  $results/4_1_global_route.odb
+write_def $results/4_1_global_route.def
+write_guides $results/4_1_global_route.guide
+
+set stage 4_1_global_route
+set parasitics -global_routing
+source flow/lib/report.tcl

@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------
+# handoff_timing.tcl
+# Liberty timing view of the block at one corner
+# ------------------------------------------------------------------
+
+source flow/$::env(FLOW_DESIGN)/setup.tcl
+set_thread_count $threads
+set views  $::env(HANDOFF_DIR)
+set corner $::env(HANDOFF_CORNER)
+
+# ------------------------------------------------------------------
+# Views of one corner
+# ------------------------------------------------------------------
+
+# Each corner is written in a session of its own. With several corners
+# loaded, a timing model takes the slow clock-to-output at every
+# corner. The SRAM has one typical view, read at every corner.
+set corner_tags {slow _SS_ typical _TT_ fast _FF_}
+if {![dict exists $corner_tags $corner]} {
+  error "handoff timing: unknown corner '$corner'"
+}
+suppress_message STA 1212
+foreach lib $slow_libs {
+  read_liberty [string map [list _SS_ [dict get $corner_tags $corner]] $lib]
+}
+
+read_db $::env(HANDOFF_DB)
+
+# ------------------------------------------------------------------
+# Constraints and wires
+# ------------------------------------------------------------------
+
+# The constraints are read without their input driving cells, which a
+# timing model would count into every arc from an input. The SPEF is
+# read first, so that the port reference pins come from the routed
+# tree, and again behind the constraints, because the timer prices a
+# load set after the parasitics wrongly until they are read again.
+read_spef $::env(HANDOFF_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(HANDOFF_SPEF)
+
+# ------------------------------------------------------------------
+# Model
+# ------------------------------------------------------------------
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.lib
+report_worst_slack -max
+report_worst_slack -min
