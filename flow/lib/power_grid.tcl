@@ -133,5 +133,23 @@ proc join_m5_m6 {net_name} {
 join_m5_m6 VDD
 join_m5_m6 VSS
 
+# ------------------------------------------------------------------
+# Supply pins
+# ------------------------------------------------------------------
+
+# The M7 straps that run to the die edge become pin shapes there.
+# Supply pins stay on M9 alone, so those shapes are taken off again;
+# the straps remain.
+foreach net_name {VDD VSS} {
+  set bterm [[ord::get_db_block] findBTerm $net_name]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M7"} {
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
