@@ -13,7 +13,7 @@ Umtata-RPI Design Review
 The plan was reviewed twice by engineers who had only the requirements and the
 plan. Each finding below was shown by a concrete case. The table gives the
 case, its severity, the fix now in the specification, and the test or run that
-covers it. A cover marked "open" has not been run yet.
+covers it. Runs are named as in the run table.
 
 2. Findings
 ===========
@@ -100,7 +100,8 @@ The findings of the first review are listed below.
      - minor
      - Trees balanced to one nominal insertion delay, and hold repair pads each
        crossing.
-     - open: hold at the fast corner in sign-off, skew report
+     - hold at the fast corner in sign-off run S4 (+14 ps worst); clock
+       report of both trees
    * - R11
      - An add wrote both pool records to one bank in one cycle.
      - minor
@@ -128,8 +129,8 @@ The second review added the findings below.
      - The integration notes bound the port skew to 25 ps, and the constraints
        add it to the setup and hold uncertainty of every path between the two
        clocks.
-     - constraints check in every early sign-off run; open: hold at the fast
-       corner
+     - constraints check in every early sign-off run; hold at the fast
+       corner in sign-off run S4
    * - S2
      - An add with all 512 slots in use had no outcome, and either overwrote a
        live order or stalled the gateway for good.

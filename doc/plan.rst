@@ -338,3 +338,142 @@ The two clock trees share no buffer. Balanced to one nominal insertion delay,
 they still differ by about a tenth of that delay under the 5% derate, or about
 30 ps on a 300 ps tree. Hold repair pads each crossing path for that skew plus
 the 33 ps of hold uncertainty between the clocks, about 63 ps in all.
+
+8. Power Grid
+=============
+
+The grid is built from the layers below. Every fourth M6 and M7 track is
+reserved for chip routing, so the straps on those layers are single tracks of
+minimum width, midway between two reserved tracks: wider metal there needs
+72 nm of space, which a reserved track does not leave.
+
+====== ============== ======================================================
+Layer  Width          Use
+====== ============== ======================================================
+M1, M2 0.018 um       rails along the rows
+M5     0.120 um       straps every 2.688 um, across every macro to its M4
+                      supply pins
+M6, M7 0.032 um       straps every 5.376 um, off the reserved tracks
+M8, M9 1.600 um       mesh every 21.5 um; the M9 straps are the supply pins
+====== ============== ======================================================
+
+The M5 straps were first laid every 5.376 um, which reached each SRAM's M4
+supply pins only three times a net, and the drop at the SRAM pins was 2.07%
+(run S2 of the first full pass). Straps at half that pitch double the
+landings.
+
+The static drop is held to 2% of the supply on each rail, with 1.5 mW taken
+for each SRAM. Of the 51.1 mW of the workload (run S4), 40.5 mW is the
+SRAMs', and the worst drop is 1.68% (11.7 mV). Both figures rest on the
+SRAM's typical-only Liberty and are estimates. The chip's grid down to the M9
+straps adds its own drop, so the 2% is the block's share of the chip budget.
+
+9. Clock Trees
+==============
+
+The ``clk_core`` root enters at the middle of the south edge, in the channel
+beside pool bank P0. A root buffer stands at the pin, and the trunk splits
+the sinks in halves, across the longer side of their box, three times, with
+a buffer at the weighted centre of each part. Each of the eight last buffers
+is a tap, and the tree builder grows leaf clusters of up to 24 sinks under
+the taps. A clock gate weighs as much as the registers behind it, so the
+pool's gated flop arrays do not all land on one tap. The trunk is held to M6
+and M7.
+
+The SRAM clock pins are taken off before the tree is built, so that the tree
+builder makes no separate macro tree, and each SRAM then gets its own buffer
+from the nearest leaf. ``clk_axi`` (219 registers) is balanced to the
+``clk_core`` insertion delay by buffers at its port, added one at a time
+while the mean arrival is measured.
+
+The figures of run S4 at the slow corner are below.
+
+============================== ===========
+Figure                         Value
+============================== ===========
+clk_core mean insertion        390 ps
+clk_axi mean insertion         389 ps
+skew at the registers          75 ps
+port-register skew             35 ps
+clock slew, typical corner     55 ps
+============================== ===========
+
+10. Manufacturability Rules
+===========================
+
+The product's rules are applied by a build-time script to a run-time copy of
+the kit. The script writes the track grid, the routing layer ranges and the
+padding list that every stage reads.
+
+============================== ==================================================
+Rule                           How it is applied
+============================== ==================================================
+clock trunks on M6 and M7      the clock layer range of the router is M6 to M7
+                               for every clock net that reaches no register,
+                               latch, clock gate or SRAM clock pin
+one site of padding each side  the script counts the signal pins of every kit
+of cells with five or more     cell and pads the 273 masters with five or more
+signal pins
+every fourth M6 and M7 track   the M6 and M7 track grids are three interleaved
+reserved                       patterns at four times the pitch, so the reserved
+                               tracks carry no routing, and the straps keep off
+                               them
+============================== ==================================================
+
+The rule report checks the routed database: no trunk wire below M6 beyond
+vias and pin-access stubs (at most 1.0 um of wire a pin, enough to climb from
+M1 and pass the taken M6 tracks beside a pin), no block shape on a reserved
+track, and every qualifying instance with a free site on each side. Fill,
+tap and decap cells count as free space, since they have no signal pins.
+
+11. Test
+========
+
+Full scan uses eight chains balanced within one flop, stitched by location
+after global placement. Every flop but the six reset synchronizer flops is
+swapped for its SDFH twin after the floorplan. SDFH has only an inverted
+output, so each chain inverts. Chain 7 passes from the ``clk_core`` tree to
+the ``clk_axi`` tree once, through one lockup latch. No chain ends on a
+synchronizer. The 336 clock gates have their test enable on ``scan_en``, and
+``scan_en`` drives a buffer tree of at most 24 loads a buffer. The shift-mode
+hold of the scan paths is repaired with a margin of 20 ps.
+
+12. Verification and Sign-off
+=============================
+
+The specification and the reference model of the testbench came before the
+RTL, and the testbench was written from the specification by another author
+than the RTL's. Its ten runs take about 4.3 s in all, and the workload run
+prints the figures below.
+
+============================== ===================================== =======
+Figure                         Meaning                               Limit
+============================== ===================================== =======
+retail_interval_cycles         mean cycles between retail            20
+                               completions in a sustained stream
+add_interval_cycles            mean cycles between acknowledgments   4
+                               in a sustained add and cancel stream
+retail_latency_max_cycles,     acceptance to completion over the     14,
+retail_latency_min_cycles      retail orders without backpressure    equal
+============================== ===================================== =======
+
+Sign-off is the ``signoff`` command on the block's configuration, which
+includes the specification's limits. The project's own scripts cover the scan
+shift simulation, the four-state reset simulation, the rule report, the
+floorplan and scan target check, the SLVT share, and clock skew and insertion
+delay.
+
+13. RTL Freeze
+==============
+
+The RTL is frozen at commit 91f2398, the last change to the RTL files, after
+the whole sign-off run S4 of the first full pass. From then on an RTL change
+needs a reason from a report, a review or a failing test. The layout of that
+run has the outline below.
+
+============ ====================== ===========
+Outline      Width x height         Area
+============ ====================== ===========
+die          222.102 x 125.280 um   27,825 um2
+core         219.402 x 120.960 um   26,539 um2
+============ ====================== ===========

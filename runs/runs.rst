@@ -42,3 +42,57 @@ macros. A dash marks a figure that the stage does not give.
      - --
      - 8,049
      - trial netlist, section 3
+   * - S1
+     - sign-off, first routed layout
+     - +0.092
+     - 0.000
+     - -0.014 (shift, FF)
+     - 0
+     - 6
+     - 8,519
+     - first full pass, section 4
+   * - S2
+     - sign-off
+     - +0.107
+     - 0.000
+     - +0.010
+     - 0
+     - 0
+     - 8,558
+     - first full pass, section 4
+   * - S3
+     - sign-off
+     - +0.082
+     - 0.000
+     - +0.010
+     - 0
+     - 0
+     - 8,549
+     - first full pass, section 4
+   * - S4
+     - sign-off, every check but the record
+     - +0.078
+     - 0.000
+     - +0.014
+     - 0
+     - 0
+     - 8,549
+     - first full pass, section 4
+   * - S5
+     - sign-off, supply pins on M9 alone; open on the record only
+     - +0.098
+     - 0.000
+     - +0.013
+     - 0
+     - 0
+     - 8,556
+     - first full pass, section 4
+   * - R1
+     - release: make signoff from a clean checkout, SIGNOFF PASS
+     - +0.098
+     - 0.000
+     - +0.013
+     - 0
+     - 0
+     - 8,556
+     - first full pass, section 6
