@@ -232,3 +232,62 @@ wire length                    436,484 um
 The drop and the power rest on the SRAM's typical-only Liberty and the
 1.5 mW taken for each SRAM, so both are estimates. The block is not signed
 off while the rule report fails.
+
+7. Own Checks Seen to Fail
+==========================
+
+Each of the project's own checks was run once on a damaged copy of its input,
+in a scratch folder, and failed with a non-zero exit as below.
+
+=================== ====================================================== ==========================================
+Check               Bad input                                              Result
+=================== ====================================================== ==========================================
+floorplan check     placed DEF with pool bank P0 turned to R90             3 failures (orientation, channels,
+                                                                           keep-outs)
+floorplan check     missing DEF, truncated DEF                             error
+reset simulation    netlist whose flag clock gates ignore the reset        md_valid, then gw_ready, unknown
+reset simulation    RTL without the output queue's valid reset             tr_valid and md_valid unknown
+scan simulation     netlist with one scan input of chain 3 tied to 0       chain never carries a 1; 937 flops on no
+                                                                           chain
+scan simulation     netlist with one flop skipped in chain 6               1,435 flops flushed against 1,436 stitched
+scan simulation     DEF with one scan enable pin removed                   scan_out unknown
+SLVT share          netlist with 40% SLVT cells                            fails at 40.0%
+SLVT share          missing, truncated or empty netlist                    error
+rule report         M6 wire added on a reserved track                      reserved_tracks fails
+rule report         supply strap moved onto a reserved track               reserved_tracks fails
+rule report         a 12.7 um M7 trunk segment moved to M4                 trunk_layers names it
+rule report         two padded scan flops pushed together                  padding fails, 3 cells
+clock report        placed database without a tree; missing input          no tree; error
+equivalence         netlist with one AND2 turned into an OR2               not equivalent, gate named
+=================== ====================================================== ==========================================
+
+8. Surviving Mutants and Known Weaknesses
+=========================================
+
+Four mutants of the draw survive the testbench. For each, every output port
+was compared cycle by cycle with and without the mutant over all runs, and no
+difference was found in any cycle that the specification defines.
+
+================================================ =====================================================
+Mutant                                           Why no test shows it
+================================================ =====================================================
+level-table SRAM ``ce`` stuck at 1               the extra reads are never used; it costs power only
+``axi_rresp`` register reset value               it changes ``axi_rresp`` only while ``axi_rvalid`` is
+                                                 0, where the specification defines no value
+engine ``step[1]`` stuck at 0 while idle         the idle step count reaches no output
+``add_same_bank`` stuck at 1                     the new record is then always written in E4, which
+                                                 every later read follows; it shows only in the tag of
+                                                 a slot whose tag the specification leaves undefined
+================================================ =====================================================
+
+The weaknesses below are known and not yet answered.
+
+- The trunk rule of the rule report fails on 5 short pieces below M6 (run R1).
+- The sequence-number wrap at 2^22 and the counter wrap at 2^32 are not
+  reached by any run of the testbench.
+- The equivalence proof between the netlists before and after the last RTL
+  change was inconclusive for the 9 registers added and 3 removed, so that
+  change rests on the testbench and on the proof of the new netlist against
+  the new RTL.
+- The SRAM has a typical view only, so every figure of the SRAM's timing,
+  power and drop is an estimate.
