@@ -10,8 +10,8 @@ Umtata-RPI Design Review
 1. Scope
 ========
 
-The plan was reviewed twice by engineers who had only the requirements and the
-plan. Each finding below was shown by a concrete case. The table gives the
+The plan was reviewed twice, each time against the requirements and the plan
+alone. Each finding below was shown by a concrete case. The table gives the
 case, its severity, the fix now in the specification, and the test or run that
 covers it. Runs are named as in the run table.
 
