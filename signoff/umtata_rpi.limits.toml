@@ -95,3 +95,12 @@ max    = 14
 figure = "retail_latency_spread_cycles"
 value  = "bench_max_retail_latency_max_cycles - bench_min_retail_latency_min_cycles"
 max    = 0
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+
+# Die of 222.102 x 125.280 um: 52% starting utilization, 1.8:1
+[[goal]]
+figure = "die_area_um2"
+max    = 27830
