@@ -61,7 +61,7 @@ FILL_OUT      := $(addprefix $(FLOW_RESULTS)/,4_3_fill.odb 4_3_fill.def)
 FINAL_OUT     := $(addprefix $(FLOW_RESULTS)/,final.odb final.def final.v final.spef)
 
 $(FLOORPLAN_OUT) &: $(FLOW_NETLIST) $(SETUP_FILES) $(KIT_RULES) $(FLOW_SDC) \
-    flow/lib/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl flow/lib/power_grid.tcl
+    flow/lib/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl flow/lib/power_grid.tcl flow/lib/strap_positions.tcl
 	$(call run_stage,floorplan)
 
 $(FLOW_RESULTS)/2_1_scan.odb: $(FLOW_RESULTS)/1_floorplan.odb $(STAGE_FILES) flow/lib/scan_swap.tcl
@@ -76,7 +76,7 @@ $(FLOW_RESULTS)/2_3_repair_design.odb: $(FLOW_RESULTS)/2_2_global_place.odb $(ST
 	$(call run_stage,repair_design)
 
 $(PLACE_OUT) &: $(FLOW_RESULTS)/2_3_repair_design.odb $(STAGE_FILES) \
-    flow/lib/detail_place.tcl flow/lib/report.tcl
+    flow/lib/detail_place.tcl flow/lib/join_regions.tcl flow/lib/report.tcl
 	$(call run_stage,detail_place)
 
 # Behind the tree every stage times the slow and fast corners.

@@ -264,16 +264,21 @@ foreach bterm [$block getBTerms] {
       }
       set cx [expr {[um [expr {[$box xMin] + [$box xMax]}]] / 2}]
       set cy [expr {[um [expr {[$box yMin] + [$box yMax]}]] / 2}]
+      set edges [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     }
   }
   if {$supply} {
     continue
   }
+
+  # A pin is on the edge that its shape touches. The clock pins reach
+  # in across the core margin, so their centres lie inside the die.
+  lassign $edges pin_x0 pin_y0 pin_x1 pin_y1
   set side {}
-  if {abs($cx - $die_x0) < 0.5} { set side west }
-  if {abs($cx - $die_x1) < 0.5} { set side east }
-  if {abs($cy - $die_y0) < 0.5} { set side south }
-  if {abs($cy - $die_y1) < 0.5} { set side north }
+  if {abs($pin_x0 - $die_x0) < 0.01} { set side west }
+  if {abs($pin_x1 - $die_x1) < 0.01} { set side east }
+  if {abs($pin_y0 - $die_y0) < 0.01} { set side south }
+  if {abs($pin_y1 - $die_y1) < 0.01} { set side north }
   set wanted {}
   foreach {prefix edge} $edge_of_prefix {
     if {[string match $prefix* $name]} {

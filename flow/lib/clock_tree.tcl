@@ -15,6 +15,24 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
+# Regions end
+# ------------------------------------------------------------------
+
+# The regions hold the register groups through placement and end here.
+# The tree builder legalizes its buffers as it places them, and a
+# region keeps out every cell that is not its member, so with the
+# regions in place the leaf buffers of the west and east registers
+# stood in a line along the region edges. That tree had twice the
+# wire, 62 ps of skew and 88 ps of slew at the registers, against 16
+# mm, 38 ps and 37 ps without the regions.
+foreach region [$block getRegions] {
+  foreach inst [$region getRegionInsts] {
+    $region removeInst $inst
+  }
+  odb::dbRegion_destroy $region
+}
+
+# ------------------------------------------------------------------
 # Trunk and leaf trees
 # ------------------------------------------------------------------
 
@@ -29,15 +47,16 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $trunk_buffer \
   -sink_clustering_size $clock_leaf_fanout -max_skew $clock_max_skew -apply_ndr none
 
 # ------------------------------------------------------------------
-# SRAM clocks beside the nearest leaf
+# SRAM clocks from the nearest trunk tap
 # ------------------------------------------------------------------
 
-# A leaf is a tree buffer that drives register clock pins of clk_core.
 # Each SRAM gets a buffer of its own at its clock pin, driven from the
-# same net as the nearest leaf, so it is clocked with the registers
-# around it. Hung on the leaf itself, the wire to a far SRAM slowed
-# the edges of every register on that leaf.
-set macro_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+# nearest tap of the scripted trunk. The SRAM read data start the
+# longest paths of the block, so the SRAMs are clocked a little ahead
+# of the registers and never behind them. Hung on the input net of the
+# nearest leaf instead, a far SRAM under a deep branch was clocked 120
+# ps after the registers that take its read data.
+set macro_buffer [[ord::get_db] findMaster $trunk_buffer]
 
 proc clock_pin_centre {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -49,31 +68,10 @@ proc clock_pin_centre {iterm} {
   return [list $x $y]
 }
 
-proc tree_buffers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    lappend found $inst
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} {
-      lappend found {*}[tree_buffers $output]
-    }
-  }
-  return $found
-}
-
-set leaves {}
-foreach inst [tree_buffers [[$block findBTerm $trunk_clock] getNet]] {
-  set net [[$inst findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves [list $inst {*}[clock_pin_centre [$inst findITerm Y]]]
-      break
-    }
-  }
+set taps {}
+foreach name $tap_nets {
+  set tap [$block findInst "${name}_buffer"]
+  lappend taps [list $tap {*}[clock_pin_centre [$tap findITerm Y]]]
 }
 
 set macro_clock_buffers {}
@@ -82,11 +80,11 @@ foreach entry $detached {
   lassign [clock_pin_centre $iterm] x y
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf leaf_buffer leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  foreach candidate $taps {
+    lassign $candidate tap tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf_buffer
+      set best $tap
       set best_distance $distance
     }
   }
@@ -95,13 +93,13 @@ foreach entry $detached {
   set buffer [odb::dbInst_create $block $macro_buffer "${name}_buffer"]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
   [$buffer findITerm Y] connect $output
   $iterm connect $output
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend macro_clock_buffers "${name}_buffer"
-  puts [format "clock tree: %s beside leaf %s, %.1f um away" [$macro getName] [$best getName] \
+  puts [format "clock tree: %s from tap %s, %.1f um away" [$macro getName] [$best getName] \
     [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
 set_dont_touch [get_cells $macro_clock_buffers]
@@ -111,10 +109,12 @@ set_dont_touch [get_cells $macro_clock_buffers]
 # ------------------------------------------------------------------
 
 # clk_axi has a few hundred registers and a short tree. Buffers go in
-# at its port, one at a time, until its mean insertion delay at the
-# slow corner is less than 8 ps short of that of clk_core, so the trees
-# meet at their nominal insertion delay and the crossings are left with
-# the port skew that the constraints allow for.
+# between its port and its tree, one at a time, until its mean
+# insertion delay at the slow corner is less than 8 ps short of that of
+# clk_core, so the trees meet at their nominal insertion delay and the
+# crossings are left with the port skew that the constraints allow
+# for. The chain grows row by row away from the pin, so its first
+# buffer stands under the pin.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -125,6 +125,7 @@ set axi_port [$block findBTerm clk_axi]
 set axi_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set axi_delay {}
 set delay_buffers 0
+set chain_end [$axi_port getNet]
 while {1} {
   set axi_arrival [expr {[mean_clock_arrival clk_axi slow] * $ns}]
   puts [format "clock tree: mean insertion clk_core %.1f ps, clk_axi %.1f ps" \
@@ -132,26 +133,40 @@ while {1} {
   if {$core_arrival - $axi_arrival < 0.008 || $delay_buffers >= 40} {
     break
   }
-  set net [$axi_port getNet]
   set name "clk_axi_delay_$delay_buffers"
   set buffer [odb::dbInst_create $block $axi_master "${name}_buffer"]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $output
+  foreach iterm [$chain_end getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
   }
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $chain_end
   [$buffer findITerm Y] connect $output
   set box [[lindex [$axi_port getBPins] 0] getBBox]
   $buffer setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + $delay_buffers * 270}]
   $buffer setPlacementStatus PLACED
   lappend axi_delay "${name}_buffer"
+  set chain_end $output
   incr delay_buffers
   estimate_parasitics -placement
 }
 if {[llength $axi_delay]} {
   set_dont_touch [get_cells $axi_delay]
+}
+
+# The root buffer of the clk_axi tree stands at the pin, below the
+# chain. It moves to the row above the last delay buffer, so that the
+# chain and the root form one column and each joins the next through
+# one short stub.
+foreach iterm [$chain_end getITerms] {
+  set root [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$root getMaster] getName]] && [llength $axi_delay]} {
+    set box [[lindex [$axi_port getBPins] 0] getBBox]
+    $root setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + $delay_buffers * 270}]
+  }
 }
 
 # ------------------------------------------------------------------

@@ -7,6 +7,8 @@ source flow/$::env(FLOW_DESIGN)/setup.tcl
 set previous_stage 2_3_repair_design
 source flow/lib/open_stage.tcl
 
+source flow/lib/join_regions.tcl
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -23,6 +23,9 @@ set_global_routing_layer_adjustment M4-M7 0.05
 # Route
 # ------------------------------------------------------------------
 
+# The router writes a congestion report only where overflow is left,
+# so reports of an earlier run are removed first.
+file delete $reports/4_1_congestion.rpt $reports/4_1_congestion_repaired.rpt
 global_route -congestion_iterations 100 -congestion_report_file $reports/4_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
@@ -50,6 +53,18 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
+
+# Detailed routing starts only from a global route without overflow.
+set over 0
+if {[file exists $reports/4_1_congestion_repaired.rpt]} {
+  set handle [open $reports/4_1_congestion_repaired.rpt]
+  set over [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+}
+puts "global route: $over gcell edges over capacity after repair"
+if {$over} {
+  error "global route: overflow after repair"
+}
 
 # ------------------------------------------------------------------
 # Save

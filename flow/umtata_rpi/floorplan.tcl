@@ -367,3 +367,43 @@ set clock_x [expr {$row_start + $channel_width + 2 * $macro_width + $back_gap + 
 set clock_index [lsearch $south_pins clk_core]
 place_edge_pins south $south_pins \
   [expr {$clock_x + 0.960 * (([llength $south_pins] - 1) / 2.0 - $clock_index)}] 0.960
+
+# ------------------------------------------------------------------
+# Clock pins on M7
+# ------------------------------------------------------------------
+
+# The clock trunks route on M6 and M7 only, so both clock pins are on
+# M7 and the trunk leaves the pin on its own layer. Each pin moves
+# from its place in the south order to the nearest M7 track that the
+# kit rules leave free and that lies three tracks or more from an M7
+# strap. The pin reaches across the core margin over the first row,
+# where the first buffer of its clock stands, so that the buffer's
+# input climbs straight up to it. With a pin at the die edge alone,
+# the router ran the 2.3 um to that buffer on M3.
+source flow/lib/strap_positions.tcl
+set m7_grid   [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M7]]
+set m7_tracks [lmap x [$m7_grid getGridX] { expr {$x / double($dbu)} }]
+set strap_clearance [expr {3 * $m7_pitch / 4}]
+set m7_straps [m7_strap_centres]
+
+foreach pin {clk_core clk_axi} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $pin] getBPins] 0] getBBox]
+  set wanted [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set best ""
+  foreach x $m7_tracks {
+    set clear 1
+    foreach strap $m7_straps {
+      if {abs($x - $strap) < $strap_clearance} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && ($best eq "" || abs($x - $wanted) < abs($best - $wanted))} {
+      set best $x
+    }
+  }
+  set length [expr {$core_lly + $row_height}]
+  place_pin -pin_name $pin -layer M7 -location [list $best [expr {$length / 2}]] \
+    -pin_size [list [expr {[[[ord::get_db_tech] findLayer M7] getWidth] / double($dbu)}] $length]
+  puts [format "floorplan: %s on M7 at x %.3f um" $pin $best]
+}
