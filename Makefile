@@ -49,7 +49,7 @@ early: $(EARLY_INPUT)
 # The whole layout is built to GDS first. The project's own checks run
 # whatever the verdict, and any failure fails the target.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS    = reset-sim scan-sim slvt-share check-floorplan $(HANDOFF_CHECKS)
+OWN_CHECKS    = reset-sim scan-sim slvt-share check-floorplan cell-breakdown $(HANDOFF_CHECKS)
 
 signoff: layout
 	@status=0; \

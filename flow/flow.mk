@@ -153,11 +153,17 @@ check-floorplan:
 	done; \
 	exit $$status
 
+# Placed instances by origin against the synthesized netlist; it fails
+# on an instance of no known origin.
+cell-breakdown: $(FLOW_RESULTS)/final.def
+	$(PYTHON) scripts/cell_breakdown.py --synth $(FLOW_NETLIST) --def $<
+
 # ==================================================================
 # Targets
 # ==================================================================
 
-.PHONY: kit floorplan place cts global-route route fill final gds layout layout-picture check-floorplan
+.PHONY: kit floorplan place cts global-route route fill final gds layout layout-picture check-floorplan \
+        cell-breakdown
 
 kit: $(KIT_RULES)
 
