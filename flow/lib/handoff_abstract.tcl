@@ -120,7 +120,11 @@ foreach item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
 
 # The closed M6 and M7 are cut into strips that leave each reserved
 # track open, by one minimum-width wire and its spacing on either side,
-# so that the chip's router sees the tracks as free.
+# so that the chip's router sees the tracks as free. The strips carry
+# the layer's minimum width as their design-rule width. At their drawn
+# width they would count as wide metal, which needs 72 nm of space, and
+# a wire on a reserved track would break that rule, although the
+# block's own wires beside the track keep the minimum spacing.
 proc strips {layer_name axis origin pitch} {
   global dbu die tech
   set layer  [$tech findLayer $layer_name]
@@ -163,8 +167,10 @@ set layer ""
 set replaced 0
 foreach line $obs {
   if {[regexp {^    LAYER (\S+) ;} $line -> layer]} {
-    lappend cut $line
-    if {[info exists reserved($layer)]} {
+    if {![info exists reserved($layer)]} {
+      lappend cut $line
+    } else {
+      lappend cut [format "    LAYER %s DESIGNRULEWIDTH %.3f ;" $layer [um [[$tech findLayer $layer] getWidth]]]
       lassign $reserved($layer) axis origin pitch
       set strip_lines [strips $layer $axis $origin $pitch]
       set cut [concat $cut $strip_lines]
@@ -185,6 +191,14 @@ if {$replaced != [array size reserved]} {
 # ------------------------------------------------------------------
 # Write
 # ------------------------------------------------------------------
+
+# The writer's own first line names the tool and its build. It gives
+# way to the script's name, so that a committed copy of the abstract
+# stays equal to a fresh one after a tool update.
+if {[string match "#*" [lindex $header 0]]} {
+  set header [lrange $header 1 end]
+}
+set header [linsert $header 0 "# $design.lef: LEF abstract written by flow/lib/handoff_abstract.tcl, renewed in views/ by make views-update"]
 
 set handle [open $views/$design.lef w]
 foreach line $header {

@@ -6,6 +6,7 @@
 source flow/$::env(FLOW_DESIGN)/setup.tcl
 set_thread_count $threads
 set views  $::env(HANDOFF_DIR)
+set work   $::env(HANDOFF_WORK)
 set corner $::env(HANDOFF_CORNER)
 
 # ------------------------------------------------------------------
@@ -45,6 +46,22 @@ read_spef $::env(HANDOFF_SPEF)
 # Model
 # ------------------------------------------------------------------
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.lib
+set model $views/$design.$corner.lib
+set raw   $work/$design.$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $raw
 report_worst_slack -max
 report_worst_slack -min
+
+# The writer's own first line names the tool and its build. It gives
+# way to the script's name, so that a committed copy of the model stays
+# equal to a fresh one after a tool update.
+set handle [open $raw]
+set text [read $handle]
+close $handle
+if {[regexp {^/\*[^\n]*\*/\n} $text first]} {
+  set text [string range $text [string length $first] end]
+}
+set handle [open $model w]
+puts -nonewline $handle "/* $design.$corner.lib: $corner timing model written by flow/lib/handoff_timing.tcl, renewed in views/ by make views-update */\n$text"
+close $handle
+file delete $raw
