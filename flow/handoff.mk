@@ -9,11 +9,13 @@
 
 HANDOFF_DIR         ?= build/handoff
 HANDOFF_DB          ?= $(FLOW_RESULTS)/final.odb
+HANDOFF_DEF         ?= $(FLOW_RESULTS)/final.def
 HANDOFF_GDS         ?= $(FLOW_RESULTS)/final.gds
 HANDOFF_PARASITICS  ?= $(FLOW_RESULTS)/final.spef
 HANDOFF_THREADS     ?= 4
 HANDOFF_CPUS        ?= 8-11
 HANDOFF_CORNERS     := slow typical fast
+STA_CMD             ?= sta -no_init -no_splash -exit
 
 # The two report targets read whatever layout is there and fail on a
 # missing one. Either reads another layout when given one, for example
@@ -28,22 +30,57 @@ HANDOFF_LOGS        := $(HANDOFF_DIR)/logs
 HANDOFF_WORK        := $(HANDOFF_DIR)/work
 HANDOFF_SPEF        := $(HANDOFF_DIR)/$(FLOW_DESIGN).spef
 HANDOFF_SDC         := $(HANDOFF_WORK)/$(FLOW_DESIGN).views.sdc
+HANDOFF_LEF         := $(HANDOFF_DIR)/$(FLOW_DESIGN).lef
+HANDOFF_NETLIST     := $(HANDOFF_DIR)/$(FLOW_DESIGN).v
+HANDOFF_RULES       := $(HANDOFF_DIR)/$(FLOW_DESIGN).rules.rpt
+HANDOFF_LIBS        := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_DESIGN).$(corner).lib)
 
-HANDOFF_VIEWS       := $(addprefix $(HANDOFF_DIR)/$(FLOW_DESIGN),.gds .lef .v .physical.v .spef) \
-                       $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_DESIGN).$(corner).lib) \
+HANDOFF_VIEWS       := $(addprefix $(HANDOFF_DIR)/$(FLOW_DESIGN),.gds .lef .v .physical.v .spef) $(HANDOFF_LIBS) \
                        $(patsubst constraints/%,$(HANDOFF_DIR)/sdc/%,$(wildcard constraints/$(FLOW_DESIGN).*.sdc))
-HANDOFF_REPORTS     := $(addprefix $(HANDOFF_DIR)/$(FLOW_DESIGN),.rules.rpt .clocks.rpt)
-HANDOFF_SCRIPTS     := flow/$(FLOW_DESIGN)/setup.tcl $(KIT_RULES)
+HANDOFF_REPORTS     := $(HANDOFF_RULES) $(HANDOFF_DIR)/$(FLOW_DESIGN).clocks.rpt
+HANDOFF_CHECKED     := $(HANDOFF_WORK)/lef.checked \
+                       $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/liberty.$(corner).checked)
+HANDOFF_SCRIPTS     := flow/$(FLOW_DESIGN)/setup.tcl
+HANDOFF_OUTPUTS      = $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_CHECKED) $(HANDOFF_DIR)/SHA256SUMS
 
 # One session of the router's tool, pinned to HANDOFF_CPUS, with its
-# log: script, log name, environment.
+# log and run time: script, log name, environment.
 define handoff_session
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	$(3) FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_WORK=$(HANDOFF_WORK) timeout 1800 taskset -c $(HANDOFF_CPUS) $(PNR_CMD) $(1) \
+	    HANDOFF_WORK=$(HANDOFF_WORK) /usr/bin/time -f '%e s, %M kB' -o $(HANDOFF_LOGS)/$(2).time \
+	    timeout 1800 taskset -c $(HANDOFF_CPUS) $(PNR_CMD) $(1) \
 	    > $(HANDOFF_LOGS)/$(2).log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+	@echo "$(2): $$(cat $(HANDOFF_LOGS)/$(2).time)"
 endef
+
+# ==================================================================
+# Inputs
+# ==================================================================
+
+# The views are made from the final database as it stands, and never
+# rebuild it. A sum over the inputs stands in for their dates, so that
+# make does not follow them back into the layout stages. A missing
+# input or a new sum clears every view of the previous database.
+HANDOFF_INPUTS      := $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_PARASITICS) $(KIT_RULES) \
+                       $(FLOW_KIT)/lef/$(TECH_LEF_NAME)
+HANDOFF_STAMP       := $(HANDOFF_WORK)/inputs.sum
+
+$(HANDOFF_STAMP): FORCE
+	@mkdir -p $(@D)
+	@missing=""; \
+	for input in $(HANDOFF_INPUTS); do [ -s $$input ] || missing="$$missing $$input"; done; \
+	if [ -n "$$missing" ]; then \
+	    rm -f $(HANDOFF_OUTPUTS) $@; \
+	    echo "handoff: missing input$$missing, so no view is built" >&2; \
+	    exit 1; \
+	fi; \
+	sum=$$(sha256sum $(HANDOFF_INPUTS) | sha256sum | cut -c1-16); \
+	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then \
+	    rm -f $(HANDOFF_OUTPUTS); \
+	    echo $$sum > $@; \
+	fi
 
 # ==================================================================
 # Rule report
@@ -56,7 +93,7 @@ RULE_REPORT := $(HANDOFF_LOGS)/rule_report.rpt
 
 define rule_report
 	@mkdir -p $(HANDOFF_LOGS)
-	@rm -f $(RULE_REPORT)
+	@rm -f $(RULE_REPORT) $(2)
 	@status=0; \
 	RULE_INPUT=$(1) RULE_REPORT=$(RULE_REPORT) FLOW_THREADS=$(HANDOFF_THREADS) timeout 1800 \
 	    taskset -c $(HANDOFF_CPUS) $(PNR_CMD) scripts/rule_report.tcl \
@@ -72,8 +109,20 @@ endef
 rule-report:
 	$(call rule_report,$(RULE_INPUT))
 
-$(HANDOFF_DIR)/$(FLOW_DESIGN).rules.rpt: $(HANDOFF_DB) $(HANDOFF_SCRIPTS) scripts/rule_report.tcl
+# The passing rule report gates every view: each recipe below starts
+# by reading its verdict, and a new run of the report first clears
+# every view.
+$(HANDOFF_RULES): $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS) scripts/rule_report.tcl
+	@rm -f $(HANDOFF_OUTPUTS)
 	$(call rule_report,$(HANDOFF_DB),$@)
+
+HANDOFF_GATE := $(HANDOFF_STAMP) $(HANDOFF_RULES)
+
+define handoff_gate
+	@grep -qx 'rule_report: PASS' $(HANDOFF_RULES) \
+	    || { echo "handoff: $(HANDOFF_RULES) holds no passing rule report" >&2; exit 1; }
+	@mkdir -p $(@D)
+endef
 
 # ==================================================================
 # Clock report
@@ -98,34 +147,37 @@ endef
 clock-report:
 	$(call clock_report,$(CLOCK_INPUT),$(CLOCK_SPEF),$(HANDOFF_LOGS)/clock_report.rpt)
 
-$(HANDOFF_DIR)/$(FLOW_DESIGN).clocks.rpt: $(HANDOFF_DB) $(HANDOFF_SPEF) $(FLOW_SDC) \
+$(HANDOFF_DIR)/$(FLOW_DESIGN).clocks.rpt: $(HANDOFF_GATE) $(HANDOFF_SPEF) $(FLOW_SDC) \
     $(HANDOFF_SCRIPTS) scripts/clock_report.tcl
+	$(handoff_gate)
 	$(call clock_report,$(HANDOFF_DB),$(HANDOFF_SPEF),$@)
 
 # ==================================================================
 # Views
 # ==================================================================
 
-$(HANDOFF_DIR)/$(FLOW_DESIGN).gds: $(HANDOFF_GDS)
-	@mkdir -p $(@D)
+$(HANDOFF_DIR)/$(FLOW_DESIGN).gds: $(HANDOFF_GATE)
+	$(handoff_gate)
+	cp $(HANDOFF_GDS) $@
+
+$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc $(HANDOFF_GATE)
+	$(handoff_gate)
 	cp $< $@
 
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(FLOW_DESIGN).v $(HANDOFF_DIR)/$(FLOW_DESIGN).physical.v &: $(HANDOFF_DB) \
+$(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(FLOW_DESIGN).physical.v &: $(HANDOFF_GATE) \
     $(HANDOFF_SCRIPTS) flow/lib/handoff_netlist.tcl
+	$(handoff_gate)
 	$(call handoff_session,flow/lib/handoff_netlist.tcl,netlist)
 
-$(HANDOFF_DIR)/$(FLOW_DESIGN).lef: $(HANDOFF_DB) $(HANDOFF_SCRIPTS) flow/lib/handoff_abstract.tcl
+$(HANDOFF_LEF): $(HANDOFF_GATE) $(HANDOFF_SCRIPTS) flow/lib/handoff_abstract.tcl
+	$(handoff_gate)
 	$(call handoff_session,flow/lib/handoff_abstract.tcl,abstract)
 
 # The kit has one set of extraction rules, so the final stage's one
 # SPEF serves the slow, typical and fast views.
-$(HANDOFF_SPEF): $(HANDOFF_PARASITICS)
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_SPEF): $(HANDOFF_GATE)
+	$(handoff_gate)
+	cp $(HANDOFF_PARASITICS) $@
 
 # The timing views read the functional constraints without their
 # driving cells, which a timing model would add to every input arc.
@@ -133,17 +185,98 @@ $(HANDOFF_SDC): $(FLOW_SDC)
 	@mkdir -p $(@D)
 	awk '/^[ \t]*set_driving_cell/ {skip = 1} !skip {print} skip && !/\\$$/ {skip = 0}' $< > $@
 
-$(HANDOFF_DIR)/$(FLOW_DESIGN).%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
+$(HANDOFF_DIR)/$(FLOW_DESIGN).%.lib: $(HANDOFF_GATE) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
     $(HANDOFF_SCRIPTS) flow/lib/handoff_timing.tcl
+	$(handoff_gate)
 	$(call handoff_session,flow/lib/handoff_timing.tcl,timing_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SPEF=$(HANDOFF_SPEF))
 
-$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
-	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^) > SHA256SUMS
+# ==================================================================
+# View checks
+# ==================================================================
+
+# The abstract is read into the router over an empty die and held
+# against the floorplan, the final DEF and the interface specification:
+# abstract, DEF, work folder.
+define check_lef
+	@mkdir -p $(HANDOFF_LOGS) $(3)
+	@CHECK_LEF=$(1) CHECK_DEF=$(2) CHECK_WORK=$(3) FLOW_THREADS=$(HANDOFF_THREADS) \
+	    timeout 600 taskset -c $(HANDOFF_CPUS) $(PNR_CMD) scripts/check_lef.tcl \
+	    > $(3)/check_lef.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|        |check_lef|Error)' $(3)/check_lef.log; \
+	[ $$status -eq 0 ] && grep -q '^check_lef: PASS' $(3)/check_lef.log
+endef
+
+# Each model is timed in a harness, with the functional constraints,
+# against the port slacks of the routed block at its corner, one timer
+# session each: corner, model, netlist, SPEF, work folder.
+define check_liberty
+	@mkdir -p $(5)
+	@for step in block model; do \
+	    CHECK_STEP=$$step CHECK_CORNER=$(1) CHECK_LIBERTY=$(2) CHECK_NETLIST=$(3) CHECK_SPEF=$(4) \
+	    CHECK_SDC=$(FLOW_SDC) CHECK_WORK=$(5) /usr/bin/time -f '%e s, %M kB' -o $(5)/$$step.time \
+	        timeout 1200 taskset -c $(HANDOFF_CPUS) $(STA_CMD) -threads $(HANDOFF_THREADS) scripts/check_liberty.tcl \
+	        > $(5)/$$step.log 2>&1; status=$$?; \
+	    grep -E '^(check_liberty|dir |input |output |        |Error)' $(5)/$$step.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done; \
+	grep -q '^check_liberty: PASS' $(5)/model.log
+endef
+
+$(HANDOFF_WORK)/lef.checked: $(HANDOFF_LEF) $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS) scripts/check_lef.tcl \
+    $(BLOCK_DIR)/floorplan.tcl doc/interface.rst
+	$(call check_lef,$<,$(HANDOFF_DEF),$(HANDOFF_WORK)/check_lef)
+	@touch $@
+
+$(HANDOFF_WORK)/liberty.%.checked: $(HANDOFF_DIR)/$(FLOW_DESIGN).%.lib $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
+    $(FLOW_SDC) $(HANDOFF_SCRIPTS) scripts/check_liberty.tcl
+	$(call check_liberty,$*,$<,$(HANDOFF_NETLIST),$(HANDOFF_SPEF),$(HANDOFF_WORK)/check_liberty/$*)
+	@touch $@
+
+# The two targets check views already built, by default those of
+# HANDOFF_DIR, and fail on a missing one. CHECK_LEF and CHECK_VIEWS
+# name others, for example a damaged copy.
+CHECK_LEF           ?= $(HANDOFF_LEF)
+CHECK_VIEWS         ?= $(HANDOFF_DIR)
+CHECK_CORNERS       ?= $(HANDOFF_CORNERS)
+CHECK_DIR           ?= $(HANDOFF_WORK)/checks
+
+check-lef:
+	$(call check_lef,$(CHECK_LEF),$(HANDOFF_DEF),$(CHECK_DIR)/lef)
+
+check-liberty:
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(MAKE) --no-print-directory check-liberty-corner CHECK_CORNER=$$corner || status=1; \
+	done; \
+	exit $$status
+
+check-liberty-corner:
+	$(call check_liberty,$(CHECK_CORNER),$(CHECK_VIEWS)/$(FLOW_DESIGN).$(CHECK_CORNER).lib,$(CHECK_VIEWS)/$(FLOW_DESIGN).v,$(CHECK_VIEWS)/$(FLOW_DESIGN).spef,$(CHECK_DIR)/liberty/$(CHECK_CORNER))
+
+# ==================================================================
+# Committed views
+# ==================================================================
+
+# The abstract and the timing models are committed under views/, and
+# sign-off proves each equal to the one in build/handoff.
+VIEWS_DIR           := views
+VIEWS_COMMITTED     := $(VIEWS_DIR)/$(FLOW_DESIGN).lef \
+                       $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN).$(corner).lib)
+
+views-update: handoff
+	@mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(VIEWS_DIR)/
+	@git status --short $(VIEWS_COMMITTED)
 
 # ==================================================================
 # Targets
 # ==================================================================
 
-.PHONY: rule-report clock-report handoff
+# The sums close the hand-off, once every view is built and checked.
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_CHECKED)
+	$(handoff_gate)
+	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS)) > SHA256SUMS
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_DIR)/SHA256SUMS
+.PHONY: rule-report clock-report handoff check-lef check-liberty check-liberty-corner views-update
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
