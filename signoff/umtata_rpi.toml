@@ -95,3 +95,16 @@ reason = "the reset synchronizers stay out of the scan chains, so shift mode see
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------
+# Committed hand-off views
+# ------------------------------------------------------------------
+
+# make views-update renews the copies in views/ from build/handoff.
+[[rebuilt]]
+committed = "views/umtata_rpi.lef"
+built     = "build/handoff/umtata_rpi.lef"
+
+[[rebuilt]]
+committed = "views/umtata_rpi.*.lib"
+built     = "build/handoff/umtata_rpi.*.lib"
