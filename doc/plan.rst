@@ -147,6 +147,58 @@ order, one for any other, and one indicator), and unused credits return when it
 ends. Backpressure thus delays whole messages at their start and never stalls
 a walk.
 
+4.1 SRAM Enables
+----------------
+
+An SRAM is enabled only in the cycles of the table below, so that an idle
+SRAM draws no read power. Cycle n of a message is the ``clk_core`` cycle
+that begins n edges after the edge on which its gateway word passes. An SRAM
+enabled in cycle n acts on the edge that ends the cycle, and read data comes
+out in cycle n + 1. The write enable is high only with the chip enable. The
+level SRAMs are addressed by the symbol-side of the message, the opposite
+one for a retail order, and a bank by the upper eight bits of the slot.
+
+========================= ============================== ==============================================
+Message and cycle         Level SRAMs                    Pool banks
+========================= ============================== ==============================================
+retail order, 0           all eight read                 --
+retail order, 2 to k + 1  --                             the k records of the walk read, one a cycle
+retail order, D + 4       written where an order was     --
+                          filled
+retail order, D + 4 + j   --                             record j of the walk written if it changed
+add, 0                    level L read                   record of the slot to be given read
+add, 1                    --                             old tail read
+add, 2                    --                             old tail written, and the new record if its
+                                                         bank differs or the list was empty
+add, 3                    level L written                new record written if it shares the old
+                                                         tail's bank
+cancel, 0                 all eight read                 record of the named slot read
+cancel, 2                 --                             predecessor read, unless the order is the head
+cancel, 3                 level of the order written     predecessor written, unless the order is the
+                                                         head
+rejected, after 0         --                             --
+unknown opcode            --                             --
+idle                      --                             --
+========================= ============================== ==============================================
+
+The reads of cycle 0 are made before the status is known, so a message that
+fails its checks, and a cancel answered NOT_FOUND, makes them and nothing
+else. The walk reads k records, the lesser of ``D`` and the orders resting at
+the levels accepted, even after the retail order has nothing left to fill.
+Record j is the one read in cycle j + 2. It changes when it is partly filled,
+or when it stays on its level and the record after it there is filled out,
+which gives it a new next slot.
+
+Two reads name a slot that nothing uses. In cycle 1 an add to an empty list
+reads the tail of the stale level word, and in cycle 0 an add to a full pool
+reads the last candidate of the allocator. Each is at most one read, of
+either bank. The stale tail can come from a previous link that was never
+written, and a four-state simulation then shows it unknown and reads neither
+bank.
+
+No SRAM is enabled in any other cycle, between messages, or from the first
+``clk_core`` edge of a core reset until the next message.
+
 5. Sizing
 =========
 
