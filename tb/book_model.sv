@@ -147,6 +147,39 @@ package book_model_pkg;
   endclass
 
   // ----------------------------------------------------------------
+  // SRAM use in one engine cycle
+  // ----------------------------------------------------------------
+  // Cycle n of a message begins n clk_core edges after the edge on which
+  // its gateway word passes. The level SRAMs share one word address and
+  // the banks have one each. A bank word is judged only where its bit of
+  // word_known is set. stale_read stands for at most one read of either
+  // bank at any word, where the slot is a stale one that nothing uses and
+  // that can be unknown in a four-state simulator.
+  typedef struct packed {
+    bit       care;
+    bit [7:0] level_read;
+    bit [7:0] level_write;
+    bit [7:0] level_word;
+    bit [1:0] bank_read;
+    bit [1:0] bank_write;
+    bit [1:0] word_known;
+    bit [7:0] bank0_word;
+    bit [7:0] bank1_word;
+    bit       stale_read;
+  } sram_use;
+
+  localparam sram_use SRAM_IDLE = '{care: 1, default: 0};
+
+  function automatic sram_use bank_access(sram_use u, int slot, bit write);
+    if (write) u.bank_write[slot % 2] = 1;
+    else u.bank_read[slot % 2] = 1;
+    u.word_known[slot % 2] = 1;
+    if (slot % 2) u.bank1_word = 8'(slot / 2);
+    else u.bank0_word = 8'(slot / 2);
+    return u;
+  endfunction
+
+  // ----------------------------------------------------------------
   // Result of one message
   // ----------------------------------------------------------------
   class msg_result;
@@ -161,6 +194,7 @@ package book_model_pkg;
     int        fills;
     int        fill_quantity;
     int        resting_after;
+    sram_use   sram[$];
   endclass
 
   // ----------------------------------------------------------------
@@ -273,6 +307,7 @@ package book_model_pkg;
       int        status;
       bit [7:0]  old_mask, new_mask;
       int        md_side;
+      sram_use   u[2 * DEPTH + 4];
 
       r = new();
       op   = gw_opcode(w);
@@ -304,12 +339,33 @@ package book_model_pkg;
       if (status == S_OK && op == OP_ADD && resting == SLOTS) status = S_POOL_FULL;
       r.status = status;
 
+      // SRAM reads of cycle 0, which do not wait for the status
+      foreach (u[n]) begin
+        u[n] = SRAM_IDLE;
+        u[n].level_word = {sym[6:0], sd[0] ^ (op == OP_RETAIL)};
+      end
+      case (op)
+        OP_RETAIL: u[0].level_read = 8'hff;
+        OP_ADD: begin
+          u[0].level_read = 8'd1 << lv;
+          if (resting < SLOTS) u[0] = bank_access(u[0], next_free(), 0);
+          else u[0].stale_read = 1;
+        end
+        OP_CANCEL: begin
+          u[0].level_read = 8'hff;
+          u[0] = bank_access(u[0], gw_slot(w), 0);
+        end
+        default: ;
+      endcase
+
       case (op)
         // ----------------------------------------------------------
         // retail order
         // ----------------------------------------------------------
         OP_RETAIL: begin
           int rem, examined, total;
+          int visit[$];
+          int fate[$];
           r.kind = T_RETAIL_DONE;
           rem = qty;
           examined = 0;
@@ -317,6 +373,16 @@ package book_model_pkg;
           md_side = 1 - sd;
           old_mask = mask(sym, md_side);
           if (status == S_OK) begin
+            // The walk reads up to DEPTH records, even once nothing is left
+            // to fill. fate is 0 for a kept record, 1 for a partial fill and
+            // 2 for a record filled out.
+            for (int l = 7; l >= lv; l--) begin
+              int li;
+              li = list_of(sym, md_side, l);
+              for (int i = 0; i < lists[li].size() && visit.size() < DEPTH; i++) visit.push_back(lists[li][i]);
+            end
+            foreach (visit[k]) fate.push_back(0);
+
             for (int l = 7; l >= lv && examined < DEPTH && rem > 0; l--) begin
               int li, i;
               li = list_of(sym, md_side, l);
@@ -340,6 +406,7 @@ package book_model_pkg;
                   r.words.push_back(e);
                   r.fills++;
                   r.fill_quantity += f;
+                  fate[examined - 1] = (quantity[s] == 0) ? 2 : 1;
                   if (quantity[s] == 0) begin
                     lists[li].delete(i);
                     used[s] = 0;
@@ -355,6 +422,20 @@ package book_model_pkg;
             r.words.push_back(expect_word(make_tr(T_RETAIL_DONE, S_OK, prov, sym, sd, lv, 0, 0,
                                                   total, qty - total, rf, r.fills, r.seq),
                                           T_RETAIL_DONE, S_OK));
+
+            // One record read a cycle from cycle 2. From cycle DEPTH + 4 each
+            // record is written back in walk order if its quantity or next
+            // slot changed, a kept record's next slot changing when the
+            // record after it on its level was filled out.
+            foreach (visit[k]) begin
+              bit changed;
+              u[2 + k] = bank_access(u[2 + k], visit[k], 0);
+              changed = (fate[k] == 1) ||
+                        (fate[k] == 0 && k + 1 < visit.size() && fate[k + 1] == 2 &&
+                         level[visit[k + 1]] == level[visit[k]]);
+              if (changed) u[DEPTH + 4 + k] = bank_access(u[DEPTH + 4 + k], visit[k], 1);
+              if (fate[k] != 0) u[DEPTH + 4].level_write[level[visit[k]]] = 1;
+            end
           end else begin
             r.words.push_back(expect_word(make_tr(T_RETAIL_DONE, status, prov, sym, sd, lv, 0, 0,
                                                   0, qty, rf, 0, r.seq),
@@ -373,8 +454,24 @@ package book_model_pkg;
           md_side = sd;
           old_mask = mask(sym, sd);
           if (status == S_OK) begin
+            int li, t;
             s = (last_slot + 1) % SLOTS;
             while (used[s]) s = (s + 1) % SLOTS;
+
+            // old tail read in cycle 1, links and record written in cycles 2 and 3
+            li = list_of(sym, sd, lv);
+            if (lists[li].size() != 0) begin
+              t = lists[li][$];
+              u[1] = bank_access(u[1], t, 0);
+              u[2] = bank_access(u[2], t, 1);
+              if (t % 2 == s % 2) u[3] = bank_access(u[3], s, 1);
+              else u[2] = bank_access(u[2], s, 1);
+            end else begin
+              u[1].stale_read = 1;
+              u[2] = bank_access(u[2], s, 1);
+            end
+            u[3].level_write = 8'd1 << lv;
+
             last_slot = s;
             used[s] = 1;
             provider[s] = prov;
@@ -418,6 +515,17 @@ package book_model_pkg;
           end
           r.status = status;
           if (status == S_OK) begin
+            int li;
+
+            // predecessor read in cycle 2 and written in cycle 3
+            li = list_of(symbol[s], side[s], level[s]);
+            for (int i = 1; i < lists[li].size(); i++)
+              if (lists[li][i] == s) begin
+                u[2] = bank_access(u[2], lists[li][i - 1], 0);
+                u[3] = bank_access(u[3], lists[li][i - 1], 1);
+              end
+            u[3].level_write = 8'd1 << level[s];
+
             left = quantity[s];
             rest_level = level[s];
             unlink(s);
@@ -454,6 +562,7 @@ package book_model_pkg;
         r.md_word = {sym[6:0], md_side[0], new_mask};
       end
       r.resting_after = resting;
+      for (int n = 0; n < ((op == OP_RETAIL) ? 2 * DEPTH + 4 : 4); n++) r.sram.push_back(u[n]);
       return r;
     endfunction
   endclass

@@ -391,6 +391,95 @@ module umtata_rpi_tb;
   endfunction
 
   // ----------------------------------------------------------------
+  // SRAM enables
+  // ----------------------------------------------------------------
+  // The probe bench samples the pins of the ten SRAM wrappers in the
+  // middle of every cycle. A cycle is judged once every message taken
+  // by then has been through the model. This bench alone sees no pins.
+  localparam int SRAM_KEEP = 8192;
+
+  typedef struct packed {
+    logic [7:0]  level_ce;
+    logic [7:0]  level_we;
+    logic [63:0] level_addr;
+    logic [1:0]  bank_ce;
+    logic [1:0]  bank_we;
+    logic [15:0] bank_addr;
+  } sram_pins;
+
+  bit       sram_probed = 0;
+  sram_pins sram_seen[SRAM_KEEP];
+  sram_use  sram_want[SRAM_KEEP];
+  longint   sram_from[SRAM_KEEP];
+  longint   sram_next   = -1;
+  longint   sram_judged = 0;
+
+  function automatic void sram_sample(logic [7:0] level_ce, logic [7:0] level_we, logic [63:0] level_addr,
+                                      logic [1:0] bank_ce, logic [1:0] bank_we, logic [15:0] bank_addr);
+    sram_seen[cycle % SRAM_KEEP] = '{level_ce, level_we, level_addr, bank_ce, bank_we, bank_addr};
+    sram_probed = 1;
+  endfunction
+
+  // A message cut by a core reset is judged in its cycle 0 alone, whose
+  // reads do not depend on the status, and the engine is idle from the
+  // first edge of the reset.
+  function automatic void sram_plan(longint from, msg_result r, bit whole);
+    foreach (r.sram[n]) begin
+      int at;
+      if (!whole && from + n > cycle) break;
+      at = (from + n) % SRAM_KEEP;
+      sram_want[at] = r.sram[n];
+      if (!whole && n > 0) sram_want[at].care = 0;
+      sram_from[at] = from;
+    end
+  endfunction
+
+  function automatic void sram_check(longint t);
+    sram_use  w;
+    sram_pins p;
+    bit       bad;
+    w = sram_want[t % SRAM_KEEP];
+    p = sram_seen[t % SRAM_KEEP];
+    if (!w.care) return;
+    bad = (p.level_ce !== (w.level_read | w.level_write)) || (p.level_we !== w.level_write);
+    for (int l = 0; l < 8; l++)
+      if (p.level_ce[l] !== 1'b0 && p.level_addr[8*l +: 8] !== w.level_word) bad = 1;
+    if (w.stale_read) begin
+      if (p.bank_we !== 2'b00 || (p.bank_ce !== 2'b00 && p.bank_ce !== 2'b01 && p.bank_ce !== 2'b10)) bad = 1;
+    end else begin
+      if (p.bank_ce !== (w.bank_read | w.bank_write) || p.bank_we !== w.bank_write) bad = 1;
+      if (w.word_known[0] && p.bank_addr[7:0] !== w.bank0_word) bad = 1;
+      if (w.word_known[1] && p.bank_addr[15:8] !== w.bank1_word) bad = 1;
+    end
+    if (bad) begin
+      string when, seen, want, either;
+      either = w.stale_read ? " or at most one read of either" : "";
+      when = (sram_from[t % SRAM_KEEP] < 0) ? "idle" :
+             $sformatf("cycle %0d of the message taken at %0d", t - sram_from[t % SRAM_KEEP], sram_from[t % SRAM_KEEP]);
+      seen = $sformatf("level ce %b we %b words %h, banks ce %b we %b words %h", p.level_ce, p.level_we,
+                       p.level_addr, p.bank_ce, p.bank_we, p.bank_addr);
+      want = $sformatf("level read %b write %b word %h, banks read %b write %b%s words %h %h where %b",
+                       w.level_read, w.level_write, w.level_word, w.bank_read, w.bank_write,
+                       either, w.bank1_word, w.bank0_word, w.word_known);
+      fail($sformatf("SRAM use in cycle %0d, %s: %s; want %s", t, when, seen, want));
+    end
+  endfunction
+
+  function automatic void sram_judge();
+    if (!sram_probed || !core_armed) return;
+    if (sram_next < 0) sram_next = cycle;
+    if (cycle - sram_next > SRAM_KEEP - 64) fail("SRAM pin samples overwritten before they were judged");
+    while (sram_next < cycle) begin
+      if (pending.size() != 0 && pending[0].accepted <= sram_next) break;
+      sram_check(sram_next);
+      sram_want[sram_next % SRAM_KEEP] = SRAM_IDLE;
+      sram_from[sram_next % SRAM_KEEP] = -1;
+      sram_next++;
+      sram_judged++;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------
   // Message processing
   // ----------------------------------------------------------------
   function automatic int count_from(ref longint edges[$], input longint t);
@@ -422,6 +511,7 @@ module umtata_rpi_tb;
     count_was = model.resting;
     if (trace) $display("%0d process message of %0d, halt state %0d", cycle, m.accepted, halt_state(m.data, m.accepted));
     r = model.process(m.data, halt_state(m.data, m.accepted), seen);
+    sram_plan(m.accepted, r, 1);
 
     // worst-case credits at acceptance
     need = (r.opcode == OP_RETAIL) ? DEPTH + 1 : 1;
@@ -804,6 +894,10 @@ module umtata_rpi_tb;
     int     most;
     ra = cycle + 1;
     core_reset_at = cycle;
+    for (longint t = ra; t < ra + RETAIL_GAP; t++) begin
+      sram_want[t % SRAM_KEEP] = SRAM_IDLE;
+      sram_from[t % SRAM_KEEP] = -1;
+    end
 
     // An add cut short by the reset may or may not have written its tag.
     while (pending.size() != 0) begin
@@ -811,6 +905,7 @@ module umtata_rpi_tb;
       msg_result r;
       m = pending.pop_front();
       r = model.process(m.data, 0, 'x);
+      sram_plan(m.accepted, r, 0);
       if (r.alloc_slot >= 0) model.forget_tag(r.alloc_slot);
     end
     foreach (add_edge[i]) if (add_edge[i] >= ra - 24) model.forget_tag(add_slot[i]);
@@ -1386,6 +1481,7 @@ module umtata_rpi_tb;
     core_edge();
     if (clk_axi) axi_edge();
     check_reads();
+    sram_judge();
     drive_core();
     if (clk_axi) drive_axi();
     if (cycle > cycle_limit && !finished) fail("watchdog: run did not end");
@@ -2640,6 +2736,13 @@ module umtata_rpi_tb;
     $display("%0d messages, %0d trade-reporting words, %0d indicator words, %0d AXI accesses, %0d reads judged, %0d core and %0d AXI resets",
              accept_count, words_seen, md_seen_n, axi_ops, reads_checked, core_resets, axi_resets);
     $display("%0d level sizes back under the cap", cap_returns);
+    if (sram_probed) begin
+      sram_judge();
+      if (sram_judged == 0 || cycle - sram_next > 2) fail("SRAM enables not judged to the end of the run");
+      $display("SRAM enables judged in %0d cycles", sram_judged);
+    end else begin
+      $display("SRAM enables not probed");
+    end
     finished = 1;
     $display("BENCH PASS");
     $finish;
@@ -2651,6 +2754,10 @@ module umtata_rpi_tb;
     trace = $test$plusargs("trace");
     rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0100_0000_01b3);
     if (rng_state == 0) rng_state = 1;
+    foreach (sram_want[i]) begin
+      sram_want[i] = SRAM_IDLE;
+      sram_from[i] = -1;
+    end
     case (test_name)
       "workload":  test_workload();
       "random":    test_random();
