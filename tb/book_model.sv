@@ -589,6 +589,7 @@ package book_model_pkg;
     bit     sure;
     bit     reset;
     longint released;
+    longint base[COUNTERS] = '{default: 0};
   endclass
 
   class counter_model;
@@ -654,6 +655,12 @@ package book_model_pkg;
       open_window(at, NEVER, 1, 1);
     endfunction
 
+    // Counters set from outside on one edge, a clear to the given values
+    function void preload(longint at, bit [31:0] values[COUNTERS]);
+      open_window(at, at, 1, 0);
+      foreach (values[i]) windows[$].base[i] = values[i];
+    endfunction
+
     function void core_release(longint at);
       if (windows.size() != 0 && windows[$].reset) begin
         windows[$].released = at;
@@ -669,13 +676,17 @@ package book_model_pkg;
     endfunction
 
     // Range of a counter read with its read address handshake at edge
-    // addr_edge and its data handshake at edge data_edge
+    // addr_edge and its data handshake at edge data_edge, as a count that
+    // the register holds modulo 2^32
     function void bounds(int counter, longint addr_edge, longint data_edge,
                         output longint low, output longint high);
       longint surely_after, possibly_after;
+      longint surely_base, possibly_base;
       longint cut;
       surely_after = -1;
       possibly_after = -1;
+      surely_base = 0;
+      possibly_base = 0;
       low = 0;
       high = 0;
 
@@ -687,10 +698,14 @@ package book_model_pkg;
 
       // last possible and last sure clear
       foreach (windows[i]) begin
-        if (windows[i].start <= data_edge && windows[i].stop > surely_after)
+        if (windows[i].start <= data_edge && windows[i].stop > surely_after) begin
           surely_after = windows[i].stop;
-        if (windows[i].sure && windows[i].stop < addr_edge && windows[i].start > possibly_after)
+          surely_base = windows[i].base[counter];
+        end
+        if (windows[i].sure && windows[i].stop < addr_edge && windows[i].start > possibly_after) begin
           possibly_after = windows[i].start;
+          possibly_base = windows[i].base[counter];
+        end
       end
 
       cut = addr_edge - 4;
@@ -706,8 +721,8 @@ package book_model_pkg;
           if (e.last >= possibly_after && e.first <= data_edge) high += e.weight;
         end
       end
-      low &= 64'hffff_ffff;
-      high &= 64'hffff_ffff;
+      low += surely_base;
+      high += possibly_base;
     endfunction
 
     // Drop what no later read can see: events and windows wholly before

@@ -1,12 +1,13 @@
 // ----------------------------------------------------------------
 // umtata_rpi_probe_tb.sv
-// Testbench with SRAM pin probes
+// Testbench with SRAM pin probes and state preloads
 // ----------------------------------------------------------------
 
 `timescale 1ns/1ps
 
-// This top reaches inside the design, so it runs on the RTL alone. The
-// netlist runs keep to umtata_rpi_tb.
+// This top reaches into the design's hierarchy, which neither the netlists
+// nor the flattened mutant builds of sign-off keep, so it runs on the RTL
+// alone and outside sign-off.
 module umtata_rpi_probe_tb;
 
   umtata_rpi_tb bench ();
@@ -29,5 +30,25 @@ module umtata_rpi_probe_tb;
                       {bench.dut.u_pool.u_bank1.ce, bench.dut.u_pool.u_bank0.ce},
                       {bench.dut.u_pool.u_bank1.we, bench.dut.u_pool.u_bank0.we},
                       {bench.dut.u_pool.u_bank1.addr, bench.dut.u_pool.u_bank0.addr});
+
+  // ----------------------------------------------------------------
+  // Preloads
+  // ----------------------------------------------------------------
+  // The registers are written while the engine is idle, so the next
+  // clock edge keeps the values.
+  always @(negedge bench.clk_core)
+    if (bench.preload_done != bench.preload_asked) begin
+      bench.dut.u_ingress.seq_count         = bench.preload_seq;
+      bench.dut.u_axi_regs.counter[0].count = bench.preload_count[0];
+      bench.dut.u_axi_regs.counter[1].count = bench.preload_count[1];
+      bench.dut.u_axi_regs.counter[2].count = bench.preload_count[2];
+      bench.dut.u_axi_regs.counter[3].count = bench.preload_count[3];
+      bench.dut.u_axi_regs.counter[4].count = bench.preload_count[4];
+      bench.dut.u_axi_regs.counter[5].count = bench.preload_count[5];
+      bench.dut.u_axi_regs.counter[6].count = bench.preload_count[6];
+      bench.dut.u_axi_regs.counter[7].count = bench.preload_count[7];
+      bench.preload_at   = bench.cycle;
+      bench.preload_done = bench.preload_asked;
+    end
 
 endmodule

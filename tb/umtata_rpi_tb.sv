@@ -732,10 +732,12 @@ module umtata_rpi_tb;
         if (c.value < lo || c.value > hi)
           fail($sformatf("STATUS read %0d, resting orders were %0d to %0d", c.value, lo, hi));
       end else begin
+        // The bounds are counts, and the counter holds them modulo 2^32.
         counters.bounds(c.index, c.addr_edge, c.data_edge, lo, hi);
-        if (c.value < lo || c.value > hi)
+        if (hi < lo || ((longint'(c.value) - lo) & 64'hffff_ffff) > hi - lo)
           fail($sformatf("counter at 0x%03h read %0d, expected %0d to %0d (read address at %0d, data at %0d)",
-                         A_COUNT0 + 4 * c.index, c.value, lo, hi, c.addr_edge, c.data_edge));
+                         A_COUNT0 + 4 * c.index, c.value, lo & 64'hffff_ffff, hi & 64'hffff_ffff,
+                         c.addr_edge, c.data_edge));
       end
       reads_checked++;
       checks.delete(i);
@@ -1651,6 +1653,35 @@ module umtata_rpi_tb;
     rst_core_n = 1;
     tick(4);
     set_ctrl(1);
+  endtask
+
+  // ----------------------------------------------------------------
+  // State preloads
+  // ----------------------------------------------------------------
+  // The probe bench deposits the sequence number and the eight counters
+  // in the middle of an idle cycle and answers with that cycle. Alone,
+  // this bench gets no answer and the run fails.
+  int        preload_asked = 0;
+  int        preload_done  = 0;
+  longint    preload_at    = -1;
+  bit [21:0] preload_seq   = '0;
+  bit [31:0] preload_count[COUNTERS];
+
+  task automatic preload(bit [21:0] seq_value, bit [31:0] values[COUNTERS]);
+    int n;
+    wait_idle();
+    tick(4);
+    preload_seq = seq_value;
+    preload_count = values;
+    preload_asked++;
+    n = 0;
+    while (preload_done != preload_asked) begin
+      tick();
+      n++;
+      if (n > 4) fail("no state preload answered; the wraps run needs the probe bench");
+    end
+    model.seq = seq_value;
+    counters.preload(preload_at, values);
   endtask
 
   // ----------------------------------------------------------------
@@ -2716,6 +2747,68 @@ module umtata_rpi_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Sequence number and counters across their wraps
+  // ----------------------------------------------------------------
+  // One round sends 8 messages: 3 retail orders (one rejected), 3 adds,
+  // 1 cancel, 1 unknown opcode, with 3 fills of 110 in all, 4 indicator
+  // words and about 20 stalled cycles behind the first retail order.
+  task automatic wrap_round(int sym, bit read_during);
+    bit [31:0] a;
+    void'(send_add(1, sym, 0, 6, 40, 1));
+    void'(send_add(2, sym, 0, 6, 70, 1));
+    a = send_add(3, sym, 0, 5, 30, 1);
+    void'(send_retail(9, sym, 1, 0, 60));
+    void'(send(make_gw(0, 4, sym, 1, 0, 0, 0, new_ref())));
+    void'(send(retail_word(9, sym, 1, 0, 0)));
+    if (read_during) read_counters();
+    wait_idle();
+    void'(send_cancel_of(a));
+    void'(send_retail(9, sym, 1, 0, 500));
+    if (read_during) read_counters();
+    wait_idle();
+    read_counters();
+  endtask
+
+  task automatic test_wraps();
+    bit [31:0] near[COUNTERS];
+    bit [31:0] last[COUNTERS];
+    power_up();
+    for (int i = 0; i < 20; i++) void'(send_add(i % 4, 30 + i % 3, i % 2, i % 8, 10, 1));
+    wait_idle();
+
+    // Each counter is a few events short of 2^32 and the sequence number
+    // 6 messages short of 2^22, so every one wraps in the first round.
+    near = '{32'hffff_fffe, 32'hffff_fffd, 32'hffff_ffff, 32'hffff_fffe,
+             32'hffff_fffe, 32'hffff_ffc0, 32'hffff_fffe, 32'hffff_fff6};
+    preload(22'h3f_fffa, near);
+    read_counters();
+    for (int k = 0; k < 3; k++) wrap_round(40 + k, k != 1);
+
+    // every counter at its top value, one message at sequence number 2^22 - 1
+    for (int i = 0; i < COUNTERS; i++) last[i] = 32'hffff_ffff;
+    preload(22'h3f_ffff, last);
+    read_counters();
+    void'(send_add(5, 44, 0, 3, 25, 1));
+    wait_idle();
+    read_counters();
+    void'(send_retail(6, 44, 1, 0, 10));
+    void'(send_retail(6, 44, 1, 0, 15));
+    wait_idle();
+    read_counters();
+
+    // a clear and a core reset after the wraps
+    axi_write(A_CLEAR, 1);
+    tick(8);
+    read_counters();
+    preload(22'h3f_fffe, near);
+    wrap_round(45, 0);
+    core_reset(4);
+    wait_idle();
+    read_counters();
+    wrap_round(46, 0);
+  endtask
+
+  // ----------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------
   task automatic finish_run();
@@ -2767,6 +2860,7 @@ module umtata_rpi_tb;
       "resets":    test_resets();
       "minreset":  test_minreset();
       "registers": test_registers();
+      "wraps":     test_wraps();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
