@@ -46,13 +46,17 @@ EARLY_INPUT    ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# The whole layout is built to GDS first. The project's own checks run
-# whatever the verdict, and any failure fails the target.
+# The whole layout is built to GDS first, then the hand-off views,
+# which the sign-off run compares with the committed copies in views/.
+# The hand-off stops while the rule report fails, and the sign-off run
+# and the project's own checks run whatever the verdict. Any failure
+# fails the target.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS    = reset-sim scan-sim slvt-share check-floorplan cell-breakdown $(HANDOFF_CHECKS)
 
 signoff: layout
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff failed"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
