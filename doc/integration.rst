@@ -10,10 +10,12 @@ Umtata-RPI Integration Notes
 1. Block
 ========
 
-``umtata_rpi`` is one flat hard block with signal pins on M4 and M5 and supply
-pins on M9. Its ports, words, registers and resets are given in the Umtata-RPI
-Interface Specification, and its floorplan and budgets in the Umtata-RPI Block
-Plan. The hand-off views are built by ``make handoff`` and listed in section 6.
+``umtata_rpi`` is one flat hard block of 222.102 x 125.280 um. Its signal
+pins are on M4 (west and east edges), M5 (north and south edges) and M7 (the
+two clock pins), and its supply pins are the M9 straps of its mesh. Its
+ports, words, registers and resets are given in the Umtata-RPI Interface
+Specification, and its floorplan and budgets in the Umtata-RPI Block Plan.
+The hand-off views are built by ``make handoff`` and listed in section 8.
 
 2. Clocks
 =========
@@ -24,9 +26,10 @@ The chip must deliver the clocks below at the block's ports.
 Port         Frequency      Requirement at the port
 ============ ============== ===============================================
 clk_core     900 MHz        functional clock
-clk_axi      450 MHz        clk_core divided by two, rising with every other
-                            clk_core rise
-both         100 MHz        clk_scan from the tester in shift mode
+clk_axi      450 MHz        clk_core divided by two, each rising edge with
+                            every other rising edge of clk_core
+both         100 MHz        clk_scan from the tester in shift mode, the same
+                            edge at both ports
 ============ ============== ===============================================
 
 The skew between the ``clk_core`` and ``clk_axi`` ports must stay within
@@ -37,19 +40,80 @@ their length. The block's constraints add the 25 ps to the setup and hold
 uncertainty of every path between the two clocks, so a skew within the bound
 is covered by the block's own sign-off.
 
+Inside the block both trees reach their registers about 390 ps after the
+port at the slow corner, 280 ps at the typical corner and 210 ps at the
+fast corner (run S6). The timing models of section 8 carry these delays in
+their arcs, so the chip balances its own trees to the block's clock pins
+and not to its registers.
+
 3. Resets
 =========
 
-``rst_core_n`` and ``rst_axi_n`` are asynchronous, active low, and each enters
-a two-stage synchronizer in its own domain. Each must be held low for at least
-four cycles of its domain's clock. In shift mode both must be held high.
+``rst_core_n`` and ``rst_axi_n`` are asynchronous and active low, and each
+enters a two-stage synchronizer in its own domain. Each must be held low for
+the time below. Neither reset needs the other, and they may be asserted and
+released in any order, alone or together. In shift mode both must be held
+high.
 
-4. Port Timing
+=========== ================================= =========================
+Reset       Minimum low time                  Domain
+=========== ================================= =========================
+rst_core_n  4 ``clk_core`` cycles             core
+rst_axi_n   4 ``clk_axi`` cycles              AXI4-Lite
+=========== ================================= =========================
+
+What a reset of one domain alone does is given in section 9 of the Interface
+Specification.
+
+4. Scan
+=======
+
+The block has full scan in eight chains, shifted by ``clk_scan`` at 100 MHz
+on both clock ports with ``scan_en`` at 1. Each chain inverts, because the
+kit's scan flop has only an inverted output.
+
+============ ============ ==============================================
+Chain        Flops        Ends
+============ ============ ==============================================
+0 to 6       1,449 or     ``scan_in[n]`` to ``scan_out[n]``
+             1,450
+7            1,449 or     ``scan_in[7]`` to ``scan_out[7]``, passing from the
+             1,450        ``clk_core`` tree to the ``clk_axi`` tree once,
+                          through one lockup latch
+============ ============ ==============================================
+
+The chains hold 11,595 scan flops in all. The six reset synchronizer flops
+are not in any chain. The shift timing is signed off with every port at a
+quarter of the tester period (2.5 ns) for input and output delay.
+
+5. Pins
+=======
+
+The pins are placed along their edges as section 6.4 of the Block Plan
+gives, with bit 0 of each bus at the lower coordinate and each valid and
+ready beside its data. The LEF abstract lists them in the same order.
+
+======= ====== ===== ===============================================
+Edge    Layer  Pins  Interfaces
+======= ====== ===== ===============================================
+west    M4     98    ``gw_``
+east    M4     148   ``tr_``, then ``md_``, from the south
+north   M5     106   ``axi_``
+south   M5     19    ``scan_``, ``rst_core_n``, ``rst_axi_n``
+south   M7     2     ``clk_core``, ``clk_axi``
+======= ====== ===== ===============================================
+
+The two clock pins are 2.43 um long and reach across the core margin from the
+south edge, so that the first buffer of each clock climbs straight up to its
+pin. The chip's clock wires must arrive on M7.
+
+6. Port Timing
 ==============
 
 Every port is budgeted against a BUFx2_ASAP7_75t_R driver and a 5 fF load,
 counted from the mean clock arrival at the block's port registers. The chip
-side owns the rest of each cycle.
+side owns the rest of each cycle. The sign-off configuration gives the clock
+and reset ports the same driver.
 
 ========== ======= ============ =============================================
 Interface  Edge    Budget       Chip side
@@ -58,34 +122,59 @@ Interface  Edge    Budget       Chip side
 ``tr_``    east    445 ps       pin to trade-reporting register, both ways
 ``md_``    east    555 ps       pin to market-data register, both ways
 ``axi_``   north   1,100 ps     AXI4-Lite master, on clk_axi, both ways
+``scan_``  south   555 ps       functional mode, as the indicator link
 ========== ======= ============ =============================================
 
-5. Routing Over the Block and Power
+7. Routing Over the Block and Power
 ===================================
 
-Every fourth M6 and M7 track over the block is left free for chip routing.
-The block draws no shape on those tracks, and the LEF abstract shows them as
-free. M8 and M9 carry only the block's supply mesh, and the M9 straps are its
-supply pins (VDD and VSS). The chip grid must reach every M9 strap.
+Every fourth M6 and M7 track over the block is left free for chip routing:
+M6 at y = 0.016 + n x 0.256 um and M7 at x = 0.016 + n x 0.256 um, in the
+block's coordinates. The block draws no shape on those tracks (490 on M6
+and 868 on M7 inside the die), and the LEF abstract leaves them open in its
+obstructions. M8 and M9 carry only the block's supply mesh, and the M9
+straps (21 in all) are its supply pins, VDD and VSS. The chip grid must
+reach every M9 strap.
 
-The block's static drop is held to 2% of the supply on each rail with 1.5 mW
-taken for each SRAM. That 2% is the block's share only. The chip's own grid
-down to the M9 straps adds its drop on top, and the chip budget must leave
-room for both.
+The block's own static drop is 1.68% of the supply (11.8 mV) on the worst
+rail, with every M9 strap held at the supply and 1.5 mW taken for each SRAM
+(run S6). This figure is an estimate, because the SRAM has a typical view
+only. The block's limit is 2%, and the chip's own grid down to the M9
+straps adds its drop on top of the block's, so the chip budget must hold
+both within the chip's limit.
 
-6. Hand-off Views
+The block's power on the sign-off workload is 50.0 mW at the typical
+corner, of which 40.5 mW is the SRAMs' by their typical view (run S6), also
+an estimate.
+
+8. Hand-off Views
 =================
 
-The views below are delivered together and come from one routed database.
+The views below are delivered together and come from one routed database,
+that of the release run named in the README. ``make handoff`` builds them
+into ``build/handoff`` and stops, building no view, while the rule report
+fails. The LEF abstract and the three timing models are also committed in
+``views/``, and every sign-off run proves the committed copies equal to the
+views of its layout.
 
 =========================== ===================================================
 View                        Content
 =========================== ===================================================
-GDS                         the block with its cells as instances
-netlist                     final Verilog, with and without fill and tap cells
-constraints                 functional and shift-mode SDC
-LEF abstract                outline, pins in the order of the Block Plan,
-                            obstructions, free M6 and M7 tracks
-Liberty                     slow, typical and fast timing views
+GDS                         the block, merged with the kit's cell layouts
+logical netlist             final Verilog without fill and tap cells
+physical netlist            final Verilog with fill, tap cells and supplies
+SPEF                        the final extraction
+constraints                 functional and shift-mode SDC as the block uses them
+LEF abstract                outline, pins in the order of section 5, M9 supply
+                            pins, obstructions on M1 to M9 with the reserved M6
+                            and M7 tracks open
+Liberty                     slow (SS, 0.63 V, 100 C), typical and fast timing
+                            models, each written with one corner loaded
 rule report                 manufacturability rules on the routed database
+clock report                insertion and skew of both trees, slow and fast
 =========================== ===================================================
+
+The timing models are checked against the routed block: in a harness with
+the block's port budgets, each model's port slacks lie within 6 ps above and
+15 ps below the block's own, and every budget is met. Arcs that touch an
+SRAM rest on its typical view and are estimates.

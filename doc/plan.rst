@@ -226,6 +226,37 @@ The pool's flop arrays, not the depth, set most of the size: the free-slot
 vector, the previous links and the flags hold about 7,700 of the registers.
 The sign-off ceiling of 96,000 cells is twice the plan.
 
+The layout adds the cells below to the synthesized netlist. The figures are
+those of the routed database of run S6 (runs/2026-12-23-closure.rst),
+counted by ``make cell-breakdown`` against the synthesized netlist.
+
+================================== ==========
+Origin                             Instances
+================================== ==========
+synthesized standard cells         46,626
+removed or merged by repair        -426
+scripted clock trunk               16
+clock tree buffers                 855
+SRAM clock buffers                 10
+``clk_axi`` delay chain            9
+hold buffers                       2,390
+setup and slew repair              2,915
+port buffers                       366
+scan enable tree                   509
+lockup latch                       1
+tie cells                          92
+placed standard cells              53,363
+taps and end caps                  3,840
+placed instances with taps         57,203
+================================== ==========
+
+Scan replacement swaps 11,595 flops for their scan twins and adds no
+instance. The planned size of about 48,000 cells is therefore corrected to
+the measured size: 46,600 synthesized standard cells, 53,400 placed
+standard cells and 57,200 placed instances with taps and end caps. The
+depth stays at 8, which the eight resting orders of the function and the 20
+and 14 cycle targets fix, and no logic is added or cut to meet the estimate.
+
 6. Floorplan
 ============
 
@@ -293,11 +324,31 @@ east    17.9 x 108.3                builders and output queues
 north   39.4 x 12.7, north-east     AXI4-Lite block, under its pins
 ======= =========================== =================================================
 
+The regions hold through global and legal placement and end before the
+clock tree is built. The port buffers, the scan enable tree and the first
+repair add cells that belong to no region, and the legalizer keeps such
+cells out of every region. Before the legal placement each of them joins
+the region in which it stands when one of its neighbours is in that region,
+or the region that holds more than half of its neighbours. The tree builder
+legalizes its buffers as it places them, so with the regions still in force
+the leaf buffers of the west and east registers stood in a line along the
+region edges. The later stages therefore place their buffers beside the
+cells that they serve, without regions.
+
 6.4 Pins
 --------
 
 Pins follow bit order along their edge, with valid and ready beside their
-data. This order is the one written into the LEF abstract.
+data. Bit 0 of each bus lies at the lower coordinate, so at the south end of
+the west and east edges and at the west end of the north and south edges.
+From the south end of the east edge the ``tr_`` pins come first, then the
+``md_`` pins. The AXI4-Lite pins run from west to east by channel (write
+address, write data, write response, read address, read data), each with
+its valid and ready first. The south edge runs ``scan_in[0]`` to
+``scan_in[7]``, ``scan_en``, ``rst_core_n``, ``clk_core``, ``clk_axi``,
+``rst_axi_n`` and ``scan_out[0]`` to ``scan_out[7]`` from west to east. The
+LEF abstract lists the pins edge by edge (west, east, north, south) in this
+order, and the supply pins last.
 
 ======================= ====== ====== =========================================
 Interface               Edge   Layer  Pitch
@@ -305,8 +356,17 @@ Interface               Edge   Layer  Pitch
 ``gw_``                 west   M4     0.960 um, centred on the edge
 ``tr_``, ``md_``        east   M4     0.768 um, centred on the edge
 ``axi_``                north  M5     0.480 um, above the control region
-clocks, resets, scan    south  M5     0.960 um, clk_core at the middle of the edge
+resets, scan            south  M5     0.960 um, clk_core at the middle of the edge
+``clk_core``,           south  M7     in the south order, moved to the nearest
+``clk_axi``                           free M7 track three tracks or more from
+                                      an M7 strap
 ======================= ====== ====== =========================================
+
+The clock pins are on M7 because the clock trunks route on M6 and M7 only.
+Each clock pin is 2.43 um long and reaches across the core margin over the
+first row, where the first buffer of its clock stands, so the buffer's input
+climbs straight up to the pin. With a pin at the die edge alone, the router
+ran the 2.3 um to that buffer on M3.
 
 7. Timing Budgets
 =================
@@ -423,32 +483,38 @@ straps adds its own drop, so the 2% is the block's share of the chip budget.
 9. Clock Trees
 ==============
 
-The ``clk_core`` root enters at the middle of the south edge, in the channel
-beside pool bank P0. A root buffer stands at the pin, and the trunk splits
-the sinks in halves, across the longer side of their box, three times, with
-a buffer at the weighted centre of each part. Each of the eight last buffers
-is a tap, and the tree builder grows leaf clusters of up to 24 sinks under
-the taps. A clock gate weighs as much as the registers behind it, so the
-pool's gated flop arrays do not all land on one tap. The trunk is held to M6
+The ``clk_core`` root enters on M7 at the middle of the south edge, in the
+channel beside pool bank P0. The tree builder's root buffer stands in the
+first row under the pin, and a scripted trunk splits the sinks in halves,
+across the longer side of their box, three times, with a BUFx12 at the
+weighted centre of each part. Each of the eight last buffers is a tap, and
+the tree builder grows leaf clusters of up to 24 sinks under the taps. A
+clock gate weighs as much as the registers behind it, so the pool's gated
+flop arrays do not all land on one tap. The trunk, the tree builder's upper
+levels and every other clock net that reaches no register are held to M6
 and M7.
 
 The SRAM clock pins are taken off before the tree is built, so that the tree
-builder makes no separate macro tree, and each SRAM then gets its own buffer
-from the nearest leaf. ``clk_axi`` (219 registers) is balanced to the
-``clk_core`` insertion delay by buffers at its port, added one at a time
-while the mean arrival is measured.
+builder makes no separate macro tree. Each SRAM then gets its own BUFx12
+from the nearest trunk tap. The SRAMs are so clocked about 25 ps ahead of the
+registers' mean, because their read data start the longest paths of the
+block. ``clk_axi`` (219 registers) is balanced to the ``clk_core`` insertion
+delay by a chain of BUFx2 between its port and its tree, added one at a time
+while the mean arrival is measured. The chain and the tree's root buffer
+stand in one column under the ``clk_axi`` pin.
 
-The figures of run S4 at the slow corner are below.
+The figures of the sign-off command for run S6 are below, beside those of
+R1, the release run of the first full pass. Insertion and skew are at the
+slow corner, and the clock slew at the typical corner.
 
-============================== ===========
-Figure                         Value
-============================== ===========
-clk_core mean insertion        390 ps
-clk_axi mean insertion         389 ps
-skew at the registers          75 ps
-port-register skew             35 ps
-clock slew, typical corner     55 ps
-============================== ===========
+============================== =========== ===========
+Figure                         R1          S6
+============================== =========== ===========
+clk_core insertion             391 ps      393 ps
+skew at the registers          72 ps       55 ps
+port-register skew             33 ps       26 ps
+clock slew                     56 ps       27 ps
+============================== =========== ===========
 
 10. Manufacturability Rules
 ===========================
@@ -462,7 +528,9 @@ Rule                           How it is applied
 ============================== ==================================================
 clock trunks on M6 and M7      the clock layer range of the router is M6 to M7
                                for every clock net that reaches no register,
-                               latch, clock gate or SRAM clock pin
+                               latch, clock gate or SRAM clock pin; the clock
+                               pins are on M7 over the first buffer of each
+                               clock, and tree buffers stand beside their loads
 one site of padding each side  the script counts the signal pins of every kit
 of cells with five or more     cell and pads the 273 masters with five or more
 signal pins
