@@ -96,3 +96,30 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - 8,556
      - first full pass, section 6
+   * - T1 to T5
+     - trial layouts to detailed routing, rule report only
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - closure, section 2
+   * - T6
+     - trial layout, sign-off slack and clocks only
+     - +0.062
+     - 0.000
+     - +0.016
+     - 0
+     - 0
+     - 8,257
+     - closure, sections 2 and 3
+   * - S6
+     - sign-off from a clean clone, every check but the record
+     - +0.062
+     - 0.000
+     - +0.016
+     - 0
+     - 0
+     - 8,257
+     - closure, section 6
