@@ -101,8 +101,8 @@ macros. A dash marks a figure that the stage does not give.
      - --
      - --
      - --
-     - 0
-     - 0
+     - 1 in T1, then 0
+     - --
      - --
      - closure, section 2
    * - T6
