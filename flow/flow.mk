@@ -142,6 +142,12 @@ $(FLOW_RESULTS)/%.png: $(FLOW_RESULTS)/%.def scripts/layout_picture.tcl
 	    timeout 600 $(OPENROAD_CMD) scripts/layout_picture.tcl > $(LOG_DIR)/picture_$*.log 2>&1 \
 	    || { tail -n 20 $(LOG_DIR)/picture_$*.log; exit 1; }
 
+# The pictures of the documents are the layout pictures scaled to 900
+# pixels wide in 256 colours.
+doc-pictures: $(FLOW_RESULTS)/2_place.png $(FLOW_RESULTS)/final.png
+	convert $(FLOW_RESULTS)/2_place.png -resize 900x -colors 256 doc/images/placed.png
+	convert $(FLOW_RESULTS)/final.png -resize 900x -colors 256 doc/images/layout.png
+
 # The check reads whatever DEFs are there and fails on a missing one.
 check-floorplan:
 	@mkdir -p $(LOG_DIR)
@@ -163,7 +169,7 @@ cell-breakdown: $(FLOW_RESULTS)/final.def
 # ==================================================================
 
 .PHONY: kit floorplan place cts global-route route fill final gds layout layout-picture check-floorplan \
-        cell-breakdown
+        cell-breakdown doc-pictures
 
 kit: $(KIT_RULES)
 
