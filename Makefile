@@ -28,13 +28,27 @@ endif
 # Stages
 # ================================================================
 
-.PHONY: synth equiv place early signoff clean
+.PHONY: synth equiv place early signoff probe-bench clean
 
 synth: $(SYNTH_NETLIST)
 
 equiv: $(EQUIV_DIR)/passed
 
 place: synth
+
+# ================================================================
+# Probe testbench
+# ================================================================
+
+# The testbench under a top that samples the ten SRAM wrappers and
+# preloads wrap states, so that every run also judges the SRAM enables
+# of every cycle and a wraps run crosses the sequence and counter wraps.
+# It stays out of the sign-off bench, which may not reach inside the
+# design and reruns on flat netlists.
+PROBE_JOBS ?= 8
+
+probe-bench:
+	PROBE_BENCH_JOBS=$(PROBE_JOBS) bash tb/run_probe_bench.sh build/checks/probe_bench
 
 # ================================================================
 # Sign-off
@@ -52,7 +66,7 @@ early: $(EARLY_INPUT)
 # and the project's own checks run whatever the verdict. Any failure
 # fails the target.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS    = reset-sim scan-sim slvt-share check-floorplan cell-breakdown $(HANDOFF_CHECKS)
+OWN_CHECKS    = probe-bench reset-sim scan-sim slvt-share check-floorplan cell-breakdown $(HANDOFF_CHECKS)
 
 signoff: layout
 	@status=0; \

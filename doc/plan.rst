@@ -124,21 +124,20 @@ to 2D+4    records, level words, previous links, free bits and flags written bac
 The pool address loop is one cycle. Read data passes only the bank select and
 the head-or-next select before it returns to the SRAM address, and both
 selects are driven from registered state. The add and cancel sequences use
-four engine cycles (E1 to E4) as below, and every write lands before the next
-message reads.
+four engine cycles (E1 to E4), which are cycles 0 to 3 of section 4.1, as
+below. Every write lands before the next message reads.
 
 ===== ==================================================== ===========================================
 Cycle Add                                                  Cancel
 ===== ==================================================== ===========================================
-E1    read the level word and the new slot's old record    read the record, its previous link and its
-                                                           free bit
-E2    empty list: write the new record, the level word and check the record; read the predecessor
-      the flag; otherwise read the old tail                record and the level word
-E3    write the old tail's next slot, the level word and   write the predecessor's next slot and the
-      the previous link, and the new record if its bank    level word; update the links, free bit and
-      differs                                              flag
-E4    write the new record if it shares the old tail's
-      bank
+E1    read the level word and the new slot's old record    read the record, the eight level words, the
+                                                           previous link and the free bit
+E2    a list that is not empty reads its old tail          check the record against the cancel
+E3    write the old tail's next slot, and the new record   read the predecessor record, unless the
+      if its bank differs or the list was empty            order is the head
+E4    write the level word, and the new record if it       write the predecessor's next slot and the
+      shares the old tail's bank                           level word; update the links, free bit and
+                                                           flag
 ===== ==================================================== ===========================================
 
 Each output queue has a credit counter. A message is taken only when it can
