@@ -4,17 +4,17 @@ umtata_rpi,bench_cycles,43035
 umtata_rpi,bench_retail_interval_cycles,20
 umtata_rpi,bench_retail_latency_max_cycles,14
 umtata_rpi,bench_retail_latency_min_cycles,14
-umtata_rpi,cell_area_um2,8555.6
+umtata_rpi,cell_area_um2,8256.61
 umtata_rpi,core_area_um2,26538.9
 umtata_rpi,die_area_um2,27824.9
 umtata_rpi,excepted_endpoints,24
 umtata_rpi,exceptions,6
-umtata_rpi,hold_slack_ns,0.013135
+umtata_rpi,hold_slack_ns,0.015653
 umtata_rpi,max_delays_ns,1.111
 umtata_rpi,period_ns,1.111
-umtata_rpi,power_mw,51.1528
+umtata_rpi,power_mw,49.9955
 umtata_rpi,retail_latency_spread_cycles,0
-umtata_rpi,setup_slack_ns,0.098038
+umtata_rpi,setup_slack_ns,0.061877
 umtata_rpi,synth_cells,46626
 umtata_rpi,timed_endpoints,48768
-umtata_rpi,wire_length_um,436484
+umtata_rpi,wire_length_um,385986
