@@ -81,7 +81,8 @@ The findings of the first review are listed below.
      - serious
      - The band holds only the walk, the fill decisions and the address
        selects. The flop arrays stand west of the rows.
-     - placement run record and layout picture; floorplan check
+     - placement run record and layout picture; floorplan check; sign-off
+       timing of the release run R3
    * - R8
      - The outline of the first plan gave 55% utilization.
      - serious
@@ -100,14 +101,16 @@ The findings of the first review are listed below.
      - minor
      - Trees balanced to one nominal insertion delay, and hold repair pads each
        crossing.
-     - hold at the fast corner in sign-off run S4 (+14 ps worst); clock
+     - hold at the fast corner in the release run R3 (+16 ps worst); clock
        report of both trees
    * - R11
      - An add wrote both pool records to one bank in one cycle.
      - minor
      - The new record is written one cycle later when it shares the old tail's
        bank.
-     - bench run ``test=corners`` (case R11, same and different banks)
+     - bench run ``test=corners`` (case R11, same and different banks); the
+       probe testbench, which checks in every run that the new record is
+       written in E3 or E4 as the Block Plan gives
 
 The second review added the findings below.
 
@@ -130,7 +133,7 @@ The second review added the findings below.
        add it to the setup and hold uncertainty of every path between the two
        clocks.
      - constraints check in every early sign-off run; hold at the fast
-       corner in sign-off run S4
+       corner in the release run R3
    * - S2
      - An add with all 512 slots in use had no outcome, and either overwrote a
        live order or stalled the gateway for good.

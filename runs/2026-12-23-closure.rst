@@ -11,7 +11,8 @@ The release run R1 of the first full pass gave SIGNOFF PASS from the
 ``signoff`` command, but the project's rule report failed its trunk rule on
 the routed database. This record covers the runs that removed the cause, the
 gate on global routing overflow, the moves in the clock figures, and the
-sign-off runs that followed. The trial runs T1 to T6 ran the flow from the
+sign-off runs that followed, then the surviving mutants, the wrap tests and
+the release run R3 of release 1.0. The trial runs T1 to T6 ran the flow from the
 floorplan or the clock tree stage into a separate results folder, with 8
 threads, on the synthesized netlist of the RTL freeze.
 
@@ -228,3 +229,124 @@ gateway pins swapped, a pin on M8, an M7 obstruction 1 um wide, a clock pin
 on a reserved track, the slow model read as the fast one (727 of 736 port
 checks failed), one hold arc made 20 ps shorter, and a netlist and SPEF of
 different layouts.
+
+9. Mutants and Wraps
+====================
+
+The four mutants that survived the bench in R1 were taken up again. The
+Block Plan now states, in section 4.1, in which cycles each SRAM is enabled
+for each message kind, and the probe testbench (``make probe-bench``) judges
+the enables of the ten SRAM wrappers against that table in every cycle of
+every bench run, idle and reset cycles included. The probe bench is a top
+of its own around the testbench, because the sign-off bench may not reach
+inside the design and is rerun on flat netlists. Its first build as an
+``[[extra_bench]]`` of the sign-off configuration stopped the mutant check
+with ``Can't find definition of 'level_slice' in dotted scope/variable``.
+
+Each mutant was applied by hand to a scratch copy of the RTL and run in the
+probe bench, with the results below. The sign-off mutant check does not run
+the probe bench, so its figures stay at 28 of 30 and 18 of 20, with the same
+four survivors listed in its notes.
+
+================================== ============================================
+Mutant                             Result
+================================== ============================================
+level-table SRAM ``ce`` stuck at 1 killed in 11 of 11 probe runs, in the first
+                                   judged cycle
+``add_same_bank`` stuck at 1       killed in 10 of 10 probe runs: the new record
+                                   is written in E4 where section 4.1 gives E3
+``axi_rresp`` reset value          survives; equivalent in every defined cycle
+engine ``step[1]`` stuck at 0      survives; equivalent in every reachable state
+while idle
+================================== ============================================
+
+The evidence for the two that remain is a cycle-by-cycle comparison of
+every output port, with and without the mutant, from a zeroed start state,
+over the ten bench runs and the wraps run (322,883 cycles).
+
+- ``axi_rresp`` differs in 82,828 cycles, and ``axi_rvalid`` is 0 in every
+  one of them. The Interface Specification defines ``axi_rresp`` only as the
+  response of a read, and the register is loaded on the edge that raises
+  ``axi_rvalid``, so it holds the current read's response whenever
+  ``axi_rvalid`` is 1.
+- No port differs for ``step[1]``. The step count is read only through terms
+  gated by the busy flag, and every message sets it to 1 before use. While
+  idle it can be only 0, 4 or 20, whose bit 1 is 0, so the mutant never
+  changes the register in a reachable state.
+
+The sequence-number wrap at 2^22 and the wrap of each 32-bit counter at
+2^32 are crossed by the probe bench's wraps run. It preloads the sequence
+number at 2^22 - 6 and each counter 1 to 64 events short of 2^32 in an idle
+cycle, gives the reference model the same values, and drives adds, fills, a
+cancel, a rejected retail order and an unknown opcode across every wrap,
+with counter reads in traffic and when idle. A second preload puts every
+counter at 2^32 - 1 and the sequence number at 2^22 - 1, and a counter
+clear and a core reset follow a third. The sequence numbers ran 0x3ffffa to
+0x3fffff and then 0x0 onwards, and the model agreed with every output word
+and all 144 register reads. The run was seen to fail with a sequence number
+that wraps to 1, with saturating counters and with a fill-quantity counter
+that stops short.
+
+Coverage stayed at 100% of lines and 99.7% of branches.
+
+10. Record Run R2 and Release Run R3
+====================================
+
+R2 was ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of a47a687
+beside the project's own checkout. It gave SIGNOFF PASS, with the record
+check not applicable while recording, in 1,385 s and 7.8 GB, and every own
+check passed. Its figures were committed as ``runs/signoff.csv`` (1123e98).
+
+R3 is the release run of release 1.0: ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone of 1123e98 beside the project's own
+checkout, on 8 threads. It rebuilt the design from synthesis to GDS (flow
+stages 101 s), built and checked the hand-off views, and ran the ``signoff``
+command and every own check, in 1,349 s in all, with a peak of 9.5 GB. The
+command's verdict, with the lock compared and the record compared with
+R2's figures::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        42 of 42 items passed, 583 s
+    PASS  drc          3 of 3 items passed, 875 s
+    PASS  lvs          7 of 7 items passed, 213 s
+    PASS  ir           2 of 2 items passed, 855 s
+    PASS  clocks       13 of 13 items passed, 944 s
+    PASS  mutants      2 of 2 items passed, 985 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... cell_area_um2=8256.6 wire_length_um=3.8599e+05 power_mw=49.996 period_ns=1.111
+             setup_slack_ns=0.061877 hold_slack_ns=0.015653 ...
+    SIGNOFF PASS umtata_rpi: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The rule report of its routed database::
+
+    rule_report: build/pnr/final.odb, 399252 instances, routed
+    PASS  trunk_layers     157 trunk nets of 1228 clock nets, 1008 pin stubs, 0 runs off M6-M7
+    PASS  reserved_tracks  0 of 44228 shapes on M6 and M7 on reserved tracks (wire 0, via 0, strap 0, pin 0, fill 0, cell 0)
+    PASS  padding          29748 cells with five or more signal pins, 0 without a free site on each side
+    rule_report: PASS
+
+The hand-off of R3 and its checks::
+
+    check_lef: PASS on build/handoff/umtata_rpi.lef
+    check_liberty: PASS at slow, 736 port checks within +6.0/-15.0 ps of the block and met
+    check_liberty: PASS at typical, 736 port checks within +6.0/-15.0 ps of the block and met
+    check_liberty: PASS at fast, 736 port checks within +6.0/-15.0 ps of the block and met
+
+The own checks of R3 printed ``PROBE-BENCH PASS`` (11 runs), ``RESET-SIM
+PASS`` (4 runs), ``SCAN-SIM PASS`` (8 chains of 1,449 to 1,450 flops),
+``SLVT-SHARE PASS`` (0.0% on the synthesized and the final netlist), 12 of 12
+floorplan checks on the floorplan and on the placement, the cell breakdown
+of section 7 and the clock report of section 5, unchanged from S6.
+
+11. Not Checked
+===============
+
+- The probe testbench runs in Verilator only. It was run once in the
+  four-state simulator by hand (11 of 11 runs passed), and that run is not
+  part of any make target.
+- No chip wire was routed over the block to prove the reserved tracks in
+  use; the LEF check proves them free of every obstruction.
+- The probe runner's time-out path was not exercised.
+- The SRAM has a typical view only, so the power, the drop and the timing of
+  paths through an SRAM are estimates.

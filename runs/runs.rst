@@ -123,3 +123,22 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - 8,257
      - closure, section 6
+   * - R2
+     - record run: make signoff --record from a clean clone, SIGNOFF PASS
+     - +0.062
+     - 0.000
+     - +0.016
+     - 0
+     - 0
+     - 8,257
+     - closure, section 10
+   * - R3
+     - release 1.0: make signoff --release from a clean clone beside the
+       checkout, SIGNOFF PASS, hand-off built
+     - +0.062
+     - 0.000
+     - +0.016
+     - 0
+     - 0
+     - 8,257
+     - closure, section 10

@@ -6,49 +6,62 @@ sides, at eight sub-penny improvement levels, and sweeps each retail order
 against it in price and time priority, honouring each provider's minimum
 execution size, with a fixed latency of 14 cycles. It is one flat block,
 `umtata_rpi`, in ASAP7 at 900 MHz, with 46,600 synthesized standard cells
-(55,300 placed, with scan, clock tree, repair and taps) and ten 256x64 SRAM
-macros.
+(53,400 placed with scan, clock trees, repair and port buffers, 57,200 with
+taps and end caps) and ten 256x64 SRAM macros.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed block of the release run (`runs/runs.rst`), drawn
-by `scripts/layout_picture.tcl` and scaled down. The pool's flop arrays stand
-west of the two macro rows, the walk logic in the band between the rows, and
-the output queues and the AXI4-Lite block east.
+The picture is the routed block of the release run R3 (`runs/runs.rst`),
+drawn by `scripts/layout_picture.tcl` and scaled down by
+`make doc-pictures`. The pool's flop arrays stand west of the two macro
+rows, the walk logic in the band between the rows, and the output queues
+and the AXI4-Lite block east.
+
+## Release 1.0
+
+Release 1.0 is built from commit 1123e98 (tag `v1.0`); later commits change
+documents only. Its release run R3 was `make signoff SIGNOFF_ARGS=--release`
+in a clean clone beside the project's own checkout, so the lock and the
+recorded figures were compared. The `signoff` command gave SIGNOFF PASS in
+both modes at every corner, every own check passed (the rule report
+included), and `make handoff` built and checked every view from the routed
+database of that run. The block is signed off. `signoff/pending` holds no
+open item. Figures that rest on the typical-only SRAM view (power, static
+drop, and the timing of paths through an SRAM) are estimates.
 
 ## Targets and results
 
-The table gives each target of the requirements against the measured figure
-and the run that gave it. Runs are listed in `runs/runs.rst`.
+The table gives each target of the requirements against the figure measured
+in the release run R3. Runs are listed in `runs/runs.rst`.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Clock | 900 MHz at SS, 0.63 V, 100 C with OCV | setup slack +98 ps (SS), hold slack +13 ps (FF) | R1 |
-| Setup and hold uncertainty | 33 ps and 8 ps | in the constraints, held by sign-off | R1 |
-| Port budgets | gw 500, tr 445, md 555, axi 1,100 ps | in the constraints, held by sign-off | R1 |
-| Standard cells | about 48,000 | 46,626 synthesized, 55,295 placed | R1 |
-| SRAM macros | ten 256x64 | ten `fakeram_256x64` | R1 |
-| Retail throughput | one order every 20 cycles | 20 cycles | bench `test=workload` |
-| Add and cancel throughput | one every 4 cycles | 4 cycles | bench `test=workload` |
-| Retail latency | equal for every order, at most 14 | 14 minimum, 14 maximum | all bench runs |
-| Outline | about 1.8:1, long east-west | core 219.4 x 121.0 um (1.81:1) | R1 |
-| Starting utilization | 52% | 52.0% at the floorplan, 59.1% routed | R1 |
-| SLVT share | at most 32% of cells | 0% | R1 |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal wire on M8 or M9 | R1 |
-| Static IR drop | 2% per rail, 1.5 mW per SRAM | 1.68% (estimate, typical-only SRAM view) | R1 |
-| Reserved M6 and M7 tracks | no block shape | 0 of 66,284 shapes | rule report, R1 |
-| Padding | every qualifying cell | 29,687 of 29,687 | rule report, R1 |
-| Clock trunks on M6 and M7 | no trunk wire below M6 beyond stubs | 5 short pieces below M6, open | rule report, R1 |
+| Target | Required | Measured in R3 |
+|---|---|---|
+| Clock | 900 MHz at SS, 0.63 V, 100 C with OCV | setup slack +62 ps (SS), hold slack +16 ps (FF) |
+| Setup and hold uncertainty | 33 ps and 8 ps | in the constraints, held by sign-off |
+| Port budgets | gw 500, tr 445, md 555, axi 1,100 ps | in the constraints, held by sign-off |
+| Standard cells | about 48,000 | 46,626 synthesized, 53,363 placed (plan, section 5) |
+| SRAM macros | ten 256x64 | ten `fakeram_256x64` |
+| Retail throughput | one order every 20 cycles | 20 cycles (bench `test=workload`) |
+| Add and cancel throughput | one every 4 cycles | 4 cycles (bench `test=workload`) |
+| Retail latency | equal for every order, at most 14 | 14 minimum, 14 maximum, every bench run |
+| Outline | about 1.8:1, long east-west | core 219.4 x 121.0 um (1.81:1), die 222.1 x 125.3 um |
+| Starting utilization | 52% | 52.0% at the floorplan, 58.0% routed |
+| SLVT share | at most 32% of cells | 0% |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal wire on M8 or M9 |
+| Static IR drop | 2% per rail, 1.5 mW per SRAM | 1.68% (estimate) |
+| Clock trunks on M6 and M7 | no trunk wire below M6 beyond stubs | 0 runs off M6 and M7 on 157 trunk nets (rule report) |
+| Reserved M6 and M7 tracks | no block shape | 0 of 44,228 shapes (rule report) |
+| Padding | every qualifying cell | 29,748 of 29,748 (rule report) |
+| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS pass |
 
-## Status
-
-The RTL is frozen at commit 91f2398. The release run R1 rebuilt the design
-from a clean checkout to GDS with `make signoff`, and the `signoff` command
-gave SIGNOFF PASS in both modes at every corner. The block is still not
-signed off: the project's rule report finds 5 short pieces of clock trunk
-wire below M6 (0.2 to 3.9 um), which stand open in `signoff/pending`. All
-other own checks pass. Coverage is 100% of lines and 99.7% of branches, and
-28 of 30 and 18 of 20 mutants are caught.
+The clock trees reach the registers at 393 ps at SS, with 55 ps of skew at
+the registers, 26 ps at the port registers and 27 ps of clock slew at TT.
+Power on the sign-off workload is 50.0 mW at TT, 40.5 mW of it in the
+SRAMs (estimate). Coverage is 100% of lines and 99.7% of branches, and the
+sign-off mutant check catches 28 of 30 and 18 of 20 mutants. Two of its
+survivors are caught by the probe testbench, which the sign-off bench
+cannot hold, and two change no behaviour that the specification defines
+(`runs/2026-12-23-closure.rst`, section 9).
 
 ## Use
 
@@ -56,11 +69,11 @@ The test command is
 
     bash .ci/run
 
-It runs the testbench with coverage and mutants through `signoff`,
-synthesizes and places the full design, proves the placed netlist equal to
-the RTL, runs the early sign-off on the placed layout, and runs the project's
-own floorplan, reset, scan and SLVT checks. It takes about seven minutes on 8
-threads.
+It runs the testbench with coverage and mutants through `signoff`, runs the
+probe testbench, synthesizes and places the full design, proves the placed
+netlist equal to the RTL, runs the early sign-off on the placed layout, and
+runs the project's own floorplan, reset, scan and SLVT checks. It took 10
+minutes on a clean clone with 8 threads.
 
 The main make targets are below.
 
@@ -70,10 +83,12 @@ The main make targets are below.
 | `make place` | floorplan, scan and placement in `build/pnr/` |
 | `make layout` | clock trees, routing, fill and GDS in `build/pnr/` |
 | `make equiv EQUIV_NETLIST=F` | equivalence of a netlist with the RTL |
-| `make signoff` | the whole layout, the sign-off run and the own checks |
-| `make handoff` | GDS, netlist, SDC, LEF abstract, Liberty and rule report in `build/handoff/` |
-| `make check-floorplan`, `make rule-report`, `make clock-report` | own layout checks |
-| `make reset-sim`, `make scan-sim`, `make slvt-share` | own simulation and netlist checks |
+| `make signoff` | the whole layout, the hand-off, the sign-off run and the own checks |
+| `make handoff` | GDS, netlists, SPEF, SDC, LEF abstract, Liberty, rule and clock reports in `build/handoff/`, with the view checks |
+| `make views-update` | the hand-off, then its LEF and Liberty copied to `views/` |
+| `make check-floorplan`, `make rule-report`, `make clock-report`, `make cell-breakdown` | own layout checks |
+| `make probe-bench`, `make reset-sim`, `make scan-sim`, `make slvt-share` | own simulation and netlist checks |
+| `make doc-pictures` | the pictures of the documents from the layout |
 
 ## Tools
 
@@ -89,4 +104,5 @@ taken from `$FLOW_HOME/platforms/asap7`; a run-time copy of its LEF goes to
 - `doc/plan.rst`: the block plan with its floorplan, clocking and budgets.
 - `doc/integration.rst`: what the chip must give and keep.
 - `doc/design_review.rst`: review findings and their cover.
+- `views/`: the committed LEF abstract and timing models.
 - `runs/`: the table of runs and a record of each.
