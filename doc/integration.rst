@@ -164,7 +164,10 @@ GDS                         the block, merged with the kit's cell layouts
 logical netlist             final Verilog without fill and tap cells
 physical netlist            final Verilog with fill, tap cells and supplies
 SPEF                        the final extraction
-constraints                 functional and shift-mode SDC as the block uses them
+constraints                 functional and shift-mode SDC written by the timer
+                            from the routed netlist, with the reference
+                            register of each port budget named, so that they
+                            read without the block's helper script
 LEF abstract                outline, pins in the order of section 5, M9 supply
                             pins, obstructions on M1 to M9 with the reserved M6
                             and M7 tracks open
@@ -174,7 +177,10 @@ rule report                 manufacturability rules on the routed database
 clock report                insertion and skew of both trees, slow and fast
 =========================== ===================================================
 
-The timing models are checked against the routed block: in a harness with
+The constraints of each mode are checked against the block's own: they give
+the same worst setup and hold slack at the slow corner and the same slack at
+every port, and read without a warning. The timing models are checked
+against the routed block: in a harness with
 the block's port budgets, each model's port slacks lie within 6 ps above and
 15 ps below the block's own, and every budget is met. Arcs that touch an
 SRAM rest on its typical view and are estimates.

@@ -15,6 +15,7 @@ HANDOFF_PARASITICS  ?= $(FLOW_RESULTS)/final.spef
 HANDOFF_THREADS     ?= 4
 HANDOFF_CPUS        ?= 8-11
 HANDOFF_CORNERS     := slow typical fast
+HANDOFF_MODES       := $(patsubst constraints/$(FLOW_DESIGN).%.sdc,%,$(wildcard constraints/$(FLOW_DESIGN).*.sdc))
 STA_CMD             ?= sta -no_init -no_splash -exit
 
 # The two report targets read whatever layout is there and fail on a
@@ -34,12 +35,14 @@ HANDOFF_LEF         := $(HANDOFF_DIR)/$(FLOW_DESIGN).lef
 HANDOFF_NETLIST     := $(HANDOFF_DIR)/$(FLOW_DESIGN).v
 HANDOFF_RULES       := $(HANDOFF_DIR)/$(FLOW_DESIGN).rules.rpt
 HANDOFF_LIBS        := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_DESIGN).$(corner).lib)
+HANDOFF_SDCS        := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(FLOW_DESIGN).$(mode).sdc)
 
 HANDOFF_VIEWS       := $(addprefix $(HANDOFF_DIR)/$(FLOW_DESIGN),.gds .lef .v .physical.v .spef) $(HANDOFF_LIBS) \
-                       $(patsubst constraints/%,$(HANDOFF_DIR)/sdc/%,$(wildcard constraints/$(FLOW_DESIGN).*.sdc))
+                       $(HANDOFF_SDCS)
 HANDOFF_REPORTS     := $(HANDOFF_RULES) $(HANDOFF_DIR)/$(FLOW_DESIGN).clocks.rpt
 HANDOFF_CHECKED     := $(HANDOFF_WORK)/lef.checked \
-                       $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/liberty.$(corner).checked)
+                       $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/liberty.$(corner).checked) \
+                       $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc.$(mode).checked)
 HANDOFF_SCRIPTS     := flow/$(FLOW_DESIGN)/setup.tcl
 HANDOFF_OUTPUTS      = $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_CHECKED) $(HANDOFF_DIR)/SHA256SUMS
 
@@ -160,9 +163,17 @@ $(HANDOFF_DIR)/$(FLOW_DESIGN).gds: $(HANDOFF_GATE)
 	$(handoff_gate)
 	cp $(HANDOFF_GDS) $@
 
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc $(HANDOFF_GATE)
+# Each mode's constraints are written by the timer from the routed
+# netlist, with the reference register of every port budget resolved,
+# so that the chip reads them without the helper script.
+$(HANDOFF_DIR)/sdc/$(FLOW_DESIGN).%.sdc: constraints/$(FLOW_DESIGN).%.sdc $(HANDOFF_GATE) $(HANDOFF_NETLIST) \
+    $(HANDOFF_SPEF) $(HANDOFF_SCRIPTS) flow/lib/handoff_sdc.tcl
 	$(handoff_gate)
-	cp $< $@
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	    timeout 1200 taskset -c $(HANDOFF_CPUS) $(STA_CMD) -threads $(HANDOFF_THREADS) flow/lib/handoff_sdc.tcl \
+	    > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || { rm -f $@; tail -n 20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
+	@grep '^handoff sdc:' $(HANDOFF_LOGS)/sdc_$*.log
 
 $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(FLOW_DESIGN).physical.v &: $(HANDOFF_GATE) \
     $(HANDOFF_SCRIPTS) flow/lib/handoff_netlist.tcl
@@ -222,6 +233,33 @@ define check_liberty
 	grep -q '^check_liberty: PASS' $(5)/model.log
 endef
 
+# The hand-off constraints of a mode time the routed block exactly as
+# the block's own do: the same worst setup and hold slack at the slow
+# corner and the same slack at every port, read without a warning.
+# Constraints, netlist, SPEF, work folder.
+define check_sdc
+	@mkdir -p $(4)
+	@for which in block handoff; do \
+	    sdc=$$( [ $$which = block ] && echo constraints/$(FLOW_DESIGN).$(1).sdc || echo $(2) ); \
+	    CHECK_NETLIST=$(3) CHECK_SPEF=$(HANDOFF_SPEF) CHECK_SDC=$$sdc CHECK_FIGURES=$(4)/$$which.txt \
+	        timeout 1200 taskset -c $(HANDOFF_CPUS) $(STA_CMD) -threads $(HANDOFF_THREADS) scripts/check_sdc.tcl \
+	        > $(4)/$$which.session.log 2>&1 || { tail -n 20 $(4)/$$which.session.log; exit 1; }; \
+	done; \
+	ports=$$(grep -c '^input \|^output ' $(4)/handoff.txt); \
+	if grep -qx 'messages 0' $(4)/handoff.txt && [ $$ports -gt 0 ] && cmp -s $(4)/block.txt $(4)/handoff.txt; then \
+	    echo "check_sdc: PASS in $(1) mode, $$(sed -n 1,2p $(4)/handoff.txt | tr '\n' ' ')and $$ports port slacks equal to the block's, on $(2)"; \
+	else \
+	    echo "check_sdc: FAIL in $(1) mode, $(2) times the block otherwise than its own constraints:"; \
+	    diff $(4)/block.txt $(4)/handoff.txt | head -n 10; \
+	    exit 1; \
+	fi
+endef
+
+$(HANDOFF_WORK)/sdc.%.checked: $(HANDOFF_DIR)/sdc/$(FLOW_DESIGN).%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
+    constraints/$(FLOW_DESIGN).%.sdc scripts/check_sdc.tcl
+	$(call check_sdc,$*,$<,$(HANDOFF_NETLIST),$(HANDOFF_WORK)/check_sdc/$*)
+	@touch $@
+
 $(HANDOFF_WORK)/lef.checked: $(HANDOFF_LEF) $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS) scripts/check_lef.tcl \
     $(BLOCK_DIR)/floorplan.tcl doc/interface.rst
 	$(call check_lef,$<,$(HANDOFF_DEF),$(HANDOFF_WORK)/check_lef)
@@ -232,7 +270,7 @@ $(HANDOFF_WORK)/liberty.%.checked: $(HANDOFF_DIR)/$(FLOW_DESIGN).%.lib $(HANDOFF
 	$(call check_liberty,$*,$<,$(HANDOFF_NETLIST),$(HANDOFF_SPEF),$(HANDOFF_WORK)/check_liberty/$*)
 	@touch $@
 
-# The two targets check views already built, by default those of
+# The three targets check views already built, by default those of
 # HANDOFF_DIR, and fail on a missing one. CHECK_LEF and CHECK_VIEWS
 # name others, for example a damaged copy.
 CHECK_LEF           ?= $(HANDOFF_LEF)
@@ -249,6 +287,18 @@ check-liberty:
 	    $(MAKE) --no-print-directory check-liberty-corner CHECK_CORNER=$$corner || status=1; \
 	done; \
 	exit $$status
+
+CHECK_MODES         ?= $(HANDOFF_MODES)
+
+check-sdc:
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	    $(MAKE) --no-print-directory check-sdc-mode CHECK_MODE=$$mode || status=1; \
+	done; \
+	exit $$status
+
+check-sdc-mode:
+	$(call check_sdc,$(CHECK_MODE),$(CHECK_VIEWS)/sdc/$(FLOW_DESIGN).$(CHECK_MODE).sdc,$(CHECK_VIEWS)/$(FLOW_DESIGN).v,$(CHECK_DIR)/sdc/$(CHECK_MODE))
 
 check-liberty-corner:
 	$(call check_liberty,$(CHECK_CORNER),$(CHECK_VIEWS)/$(FLOW_DESIGN).$(CHECK_CORNER).lib,$(CHECK_VIEWS)/$(FLOW_DESIGN).v,$(CHECK_VIEWS)/$(FLOW_DESIGN).spef,$(CHECK_DIR)/liberty/$(CHECK_CORNER))
@@ -277,6 +327,7 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_CHECKED
 	$(handoff_gate)
 	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS)) > SHA256SUMS
 
-.PHONY: rule-report clock-report handoff check-lef check-liberty check-liberty-corner views-update
+.PHONY: rule-report clock-report handoff check-lef check-liberty check-liberty-corner check-sdc check-sdc-mode \
+        views-update
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
