@@ -82,7 +82,7 @@ The findings of the first review are listed below.
      - The band holds only the walk, the fill decisions and the address
        selects. The flop arrays stand west of the rows.
      - placement run record and layout picture; floorplan check; sign-off
-       timing of the release run R3
+       timing of the release run R4
    * - R8
      - The outline of the first plan gave 55% utilization.
      - serious
@@ -101,7 +101,7 @@ The findings of the first review are listed below.
      - minor
      - Trees balanced to one nominal insertion delay, and hold repair pads each
        crossing.
-     - hold at the fast corner in the release run R3 (+16 ps worst); clock
+     - hold at the fast corner in the release run R4 (+16 ps worst); clock
        report of both trees
    * - R11
      - An add wrote both pool records to one bank in one cycle.
@@ -133,7 +133,7 @@ The second review added the findings below.
        add it to the setup and hold uncertainty of every path between the two
        clocks.
      - constraints check in every early sign-off run; hold at the fast
-       corner in the release run R3
+       corner in the release run R4
    * - S2
      - An add with all 512 slots in use had no outcome, and either overwrote a
        live order or stalled the gateway for good.

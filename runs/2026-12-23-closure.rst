@@ -297,7 +297,7 @@ beside the project's own checkout. It gave SIGNOFF PASS, with the record
 check not applicable while recording, in 1,385 s and 7.8 GB, and every own
 check passed. Its figures were committed as ``runs/signoff.csv`` (1123e98).
 
-R3 is the release run of release 1.0: ``make signoff
+R3 was the first release run: ``make signoff
 SIGNOFF_ARGS=--release`` in a clean clone of 1123e98 beside the project's own
 checkout, on 8 threads. It rebuilt the design from synthesis to GDS (flow
 stages 101 s), built and checked the hand-off views, and ran the ``signoff``
@@ -350,3 +350,28 @@ of section 7 and the clock report of section 5, unchanged from S6.
 - The probe runner's time-out path was not exercised.
 - The SRAM has a typical view only, so the power, the drop and the timing of
   paths through an SRAM are estimates.
+
+12. Release Run R4
+==================
+
+After R3 the hand-off constraints were changed: each mode's SDC is now
+written by the timer from the routed netlist with the reference register of
+every port budget named, so that the chip reads it without the block's
+helper script, and ``check_sdc`` proves that it times the routed block as
+the block's own constraints do. It was seen to fail on a copy with one
+gateway budget at 480 ps and on one that sources a missing script.
+
+R4 is the release run of release 1.0: ``make signoff SIGNOFF_ARGS=--release``
+in a clean clone of b7eb482 beside the project's own checkout, 1,650 s and
+8.8 GB. It gave the same figures as R3::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS umtata_rpi: 30 passed; not applicable: frozen, antenna, levels, faults
+    rule_report: PASS
+    check_sdc: PASS in func mode, setup 0.0555 hold 0.0487 and 370 port slacks equal to the block's
+    check_sdc: PASS in shift mode, setup 0.9014 hold 0.0487 and 360 port slacks equal to the block's
+
+Every own check passed. CI on a clean clone of b7eb482 gave 10 passed, 0
+failed, in 573 s of steps.

@@ -133,8 +133,18 @@ macros. A dash marks a figure that the stage does not give.
      - 8,257
      - closure, section 10
    * - R3
-     - release 1.0: make signoff --release from a clean clone beside the
-       checkout, SIGNOFF PASS, hand-off built
+     - make signoff --release from a clean clone beside the checkout,
+       SIGNOFF PASS; the hand-off constraints changed after it
+     - +0.062
+     - 0.000
+     - +0.016
+     - 0
+     - 0
+     - 8,257
+     - closure, section 10
+   * - R4
+     - release 1.0: make signoff --release from a clean clone of b7eb482
+       beside the checkout, SIGNOFF PASS, hand-off built and checked
      - +0.062
      - 0.000
      - +0.016

@@ -11,7 +11,7 @@ taps and end caps) and ten 256x64 SRAM macros.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed block of the release run R3 (`runs/runs.rst`),
+The picture is the routed block of the release run R4 (`runs/runs.rst`),
 drawn by `scripts/layout_picture.tcl` and scaled down by
 `make doc-pictures`. The pool's flop arrays stand west of the two macro
 rows, the walk logic in the band between the rows, and the output queues
@@ -19,8 +19,8 @@ and the AXI4-Lite block east.
 
 ## Release 1.0
 
-Release 1.0 is built from commit 1123e98 (tag `v1.0`); later commits change
-documents only. Its release run R3 was `make signoff SIGNOFF_ARGS=--release`
+Release 1.0 is built from commit b7eb482 (tag `v1.0`); later commits change
+documents only. Its release run R4 was `make signoff SIGNOFF_ARGS=--release`
 in a clean clone beside the project's own checkout, so the lock and the
 recorded figures were compared. The `signoff` command gave SIGNOFF PASS in
 both modes at every corner, every own check passed (the rule report
@@ -32,9 +32,9 @@ drop, and the timing of paths through an SRAM) are estimates.
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-in the release run R3. Runs are listed in `runs/runs.rst`.
+in the release run R4. Runs are listed in `runs/runs.rst`.
 
-| Target | Required | Measured in R3 |
+| Target | Required | Measured in R4 |
 |---|---|---|
 | Clock | 900 MHz at SS, 0.63 V, 100 C with OCV | setup slack +62 ps (SS), hold slack +16 ps (FF) |
 | Setup and hold uncertainty | 33 ps and 8 ps | in the constraints, held by sign-off |
