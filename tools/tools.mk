@@ -21,7 +21,8 @@ TOOL_VERSIONS = $(shell gatesyn --version; eqcheck --version)
 export FLOW_HOME ?= /opt/orfs/flow
 
 TOP        := umtata_rpi
-RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC   := constraints/$(TOP).func.sdc
 SDC_HELPER := /opt/signoff/sdc.tcl
 
@@ -53,7 +54,7 @@ FORCE:
 # Synthesis
 # ================================================================
 
-SYNTH_DIR     := build/synth
+SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_VT      := RVT LVT
 SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) $(SDC_HELPER) tools/synth.tcl
@@ -79,7 +80,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 # because the checker refuses paths through a symbolic link.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_HINTS   ?= $(SYNTH_DIR)/stages
-EQUIV_DIR     := build/equiv
+EQUIV_DIR     ?= build/equiv
 EQUIV_HOME     = $(patsubst build/%,%,$(EQUIV_DIR))
 EQUIV_VT      := RVT LVT SLVT
 EQUIV_LIBS     = $(foreach vt,$(EQUIV_VT),$(call slow_libs,$(vt))) $(SRAM_LIB)
