@@ -24,6 +24,9 @@ place:
 	@exit 1
 endif
 
+# The patched copy and the ECO of release 1.1
+include flow/eco.mk
+
 # ================================================================
 # Stages
 # ================================================================
