@@ -117,8 +117,9 @@ Code Status           Condition
 2    BAD_FIELD        a bit shown as 0 above is 1; quantity is 0; for an add,
                       minimum size is 0 or greater than quantity
 3    HALTED           retail order with CTRL.RETAIL_HALT set, add with
-                      CTRL.ADD_HALT set, or retail order or add on a symbol whose
-                      HALT bit is set
+                      CTRL.ADD_HALT set, retail order or add on a symbol whose
+                      HALT bit is set, or add of the suspended provider
+                      (section 6.9)
 4    POOL_FULL        add while all 512 slots hold resting orders
 5    NOT_FOUND        cancel whose slot holds no resting order, or whose tag,
                       provider, symbol or side differs from the resting order's
@@ -257,7 +258,9 @@ orders in all. For each one, in turn:
 - If the remaining quantity of the retail order is at least the minimum size of
   the resting order, the resting order is filled with the lesser of the two
   quantities. A FILL word is sent, and both quantities drop by the fill.
-- Otherwise the resting order is skipped and keeps its place.
+- Otherwise the resting order is skipped and keeps its place. An order of the
+  suspended provider (section 6.9) is skipped in the same way, whatever its
+  minimum size.
 
 A resting order whose quantity reaches 0 leaves its list and frees its slot. A
 partly filled one keeps its place with its remaining quantity and minimum
@@ -310,6 +313,25 @@ The ``tr_`` queue holds 16 words and the ``md_`` queue holds 4.
 ``gw_ready`` stays low while CTRL.ENABLE is 0. A message already taken runs to
 its end.
 
+6.9 Provider suspension
+-----------------------
+
+Provider suspension was added in release 1.1. While SUSPEND.ENABLE is 1, the
+provider named in SUSPEND.PROVIDER is suspended, and its resting orders stay
+in the book untouched.
+
+An add of the suspended provider is rejected with status HALTED and changes
+nothing. A retail order skips each resting order of the suspended provider as
+it skips one whose minimum size is not met (section 6.5). The order keeps its
+place and quantity, and counts as one of the ``D`` orders examined. A cancel
+is never halted, so the suspended provider can still withdraw its orders.
+Level masks, level sizes and indicator words count suspended orders like any
+other resting order.
+
+Each message sees one value of SUSPEND for its whole run, which for a retail
+order includes every order that it examines. The timing of section 6.6 holds
+whatever SUSPEND holds.
+
 7. Registers
 ============
 
@@ -319,7 +341,8 @@ bits wide. The register map is given below.
 ======= =============== ===== ==================================================
 Address Name            Type  Content
 ======= =============== ===== ==================================================
-0x000   ID              RO    0x5250_0000 + (D x 256) + 1
+0x000   ID              RO    0x5250_0000 + (D x 256) + 2 (revision 2; release 1.0
+                              gives revision 1)
 0x004   CTRL            RW    [0] ENABLE, [1] RETAIL_HALT, [2] ADD_HALT
 0x008   CLEAR           WO    write 1 to bit 0: all counters to 0; reads 0
 0x00C   STATUS          RO    [9:0] resting orders, 0 to 512
@@ -335,11 +358,13 @@ Address Name            Type  Content
 0x034   FILL_QUANTITY   RO    sum of the quantities of FILL words
 0x038   INDICATOR_COUNT RO    indicator words queued
 0x03C   STALL_COUNT     RO    ``clk_core`` cycles with gw_valid high and gw_ready low
+0x040   SUSPEND         RW    [7:0] PROVIDER, [8] ENABLE (section 6.9; added in
+                              release 1.1)
 ======= =============== ===== ==================================================
 
-The writable registers, CTRL and HALT0 to HALT3, reset to 0. Unused bits read
-0 and ignore writes. A write honours ``axi_wstrb``, so a byte whose strobe is 0
-keeps its value. The counters are 32 bits and wrap.
+The writable registers, CTRL, HALT0 to HALT3 and SUSPEND, reset to 0. Unused
+bits read 0 and ignore writes. A write honours ``axi_wstrb``, so a byte whose
+strobe is 0 keeps its value. The counters are 32 bits and wrap.
 
 The responses are below.
 
@@ -381,9 +406,10 @@ counter clear and a counted event in one        the counter holds the events of 
 counter read while events are counted           the value lies between the counts before and after
                                                 the read address handshake, and is exact while
                                                 the block is idle
-write of CTRL or HALTn and a gateway message    a message taken within 6 ``clk_core`` cycles after
-                                                the write response handshake may see either value;
-                                                later messages see the new one
+write of CTRL, HALTn or SUSPEND and a           a message taken within 6 ``clk_core`` cycles after
+gateway message                                 the write response handshake may see either value;
+                                                later messages see the new one; a retail order sees
+                                                one value for its whole sweep
 ENABLE cleared while a message waits            ``gw_ready`` is low from 6 ``clk_core`` cycles after
                                                 the write response handshake; a message taken
                                                 before then runs to its end
@@ -416,10 +442,10 @@ values. A counter read during a core reset returns 0.
 While ``rst_axi_n`` is low and for two ``clk_axi`` edges after it rises,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are 0. An AXI4-Lite reset alone ends any transfer in flight
-without a response, returns CTRL and HALT0 to HALT3 to 0, and does not clear
-the counters. The book and its messages in flight are not touched, but with
-ENABLE at 0 the gateway takes no new message from 16 ``clk_core`` cycles after
-``rst_axi_n`` falls.
+without a response, returns CTRL, HALT0 to HALT3 and SUSPEND to 0, and does not
+clear the counters. The book and its messages in flight are not touched, but
+with ENABLE at 0 the gateway takes no new message from 16 ``clk_core`` cycles
+after ``rst_axi_n`` falls.
 
 Either link of a domain is usable on the first cycle in which its ready may be
 high. Both resets may be asserted together in any order.
