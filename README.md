@@ -19,10 +19,11 @@ and the AXI4-Lite block east.
 
 ## Release 1.0
 
-Release 1.0 is built from commit b7eb482 (tag `v1.0`); later commits change
-documents only. Its release run R4 was `make signoff SIGNOFF_ARGS=--release`
-in a clean clone beside the project's own checkout, so the lock and the
-recorded figures were compared. The `signoff` command gave SIGNOFF PASS in
+Release 1.0 is commit b7eb482. Each release is named by its commit, and the
+repository holds no release tags. The commits after b7eb482 change no RTL,
+constraint or layout script of the block. The release run R4 was
+`make signoff SIGNOFF_ARGS=--release` in a clean clone of b7eb482 beside the
+project's own checkout, so the lock and the recorded figures were compared. The `signoff` command gave SIGNOFF PASS in
 both modes at every corner, every own check passed (the rule report
 included), and `make handoff` built and checked every view from the routed
 database of that run. The block is signed off. `signoff/pending` holds no
