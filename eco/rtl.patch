@@ -136,11 +136,12 @@
  
    // Counters read 0 while the core is in reset, from its first cycle on.
    wire       read_shown = read_listed & (core_rst_n | ~read_target[3]);
-@@ -292,6 +307,7 @@
+@@ -292,6 +307,8 @@
        INDEX_FILL_QUANTITY:   read_value = counts[191:160];
        INDEX_INDICATOR_COUNT: read_value = counts[223:192];
        INDEX_STALL_COUNT:     read_value = counts[255:224];
 +      INDEX_SUSPEND:         read_value = {23'd0, suspend};
++      default:               read_value = 32'd0;
      endcase
    end
  
