@@ -108,3 +108,20 @@ built     = "build/handoff/umtata_rpi.lef"
 [[rebuilt]]
 committed = "views/umtata_rpi.*.lib"
 built     = "build/handoff/umtata_rpi.*.lib"
+
+# ------------------------------------------------------------------
+# Faults caught by the probe testbench
+# ------------------------------------------------------------------
+
+# Both survive the mutant check, whose bench cannot see the SRAM pins.
+[[fault]]
+name    = "sram_ce_stuck"
+patch   = "tests/faults/sram_ce_stuck.patch"
+command = "make probe-bench"
+says    = "PROBE-BENCH FAIL: 11 of 11 runs failed"
+
+[[fault]]
+name    = "add_same_bank_stuck"
+patch   = "tests/faults/add_same_bank_stuck.patch"
+command = "make probe-bench"
+says    = "PROBE-BENCH FAIL: 11 of 11 runs failed"
