@@ -320,16 +320,25 @@ Provider suspension was added in release 1.1. While SUSPEND.ENABLE is 1, the
 provider named in SUSPEND.PROVIDER is suspended, and its resting orders stay
 in the book untouched.
 
-An add of the suspended provider is rejected with status HALTED and changes
-nothing. A retail order skips each resting order of the suspended provider as
+An add of the suspended provider that passes the field checks is rejected
+with status HALTED and changes nothing, as the status order of section 3
+gives. A retail order is never rejected for its own provider field. A retail order skips each resting order of the suspended provider as
 it skips one whose minimum size is not met (section 6.5). The order keeps its
 place and quantity, and counts as one of the ``D`` orders examined. A cancel
 is never halted, so the suspended provider can still withdraw its orders.
 Level masks, level sizes and indicator words count suspended orders like any
 other resting order.
 
+Because a skipped order counts as examined, ``D`` orders of the suspended
+provider at the head of the best levels take up a whole sweep. For example,
+with eight such orders at level 7 of a symbol-side and one order of another
+provider at level 6, every retail order against that side ends with qty_a 0
+at cycle ``D + 6``, while the indicator still shows levels 7 and 6. Cancelling
+the suspended provider's orders, or halting the symbol, ends this.
+
 Each message sees one value of SUSPEND for its whole run, which for a retail
-order includes every order that it examines. The timing of section 6.6 holds
+order includes every order that it examines. The value is taken, with
+PROVIDER and ENABLE together, in the cycle after the message is taken. The timing of section 6.6 holds
 whatever SUSPEND holds.
 
 7. Registers
@@ -406,11 +415,18 @@ counter clear and a counted event in one        the counter holds the events of 
 counter read while events are counted           the value lies between the counts before and after
                                                 the read address handshake, and is exact while
                                                 the block is idle
-write of CTRL, HALTn or SUSPEND and a           a message taken within 6 ``clk_core`` cycles after
-gateway message                                 the write response handshake may see either value;
-                                                later messages see the new one; a retail order sees
-                                                one value for its whole sweep
-ENABLE cleared while a message waits            ``gw_ready`` is low from 6 ``clk_core`` cycles after
+write of CTRL, HALTn or SUSPEND and a           a message taken before the later of the write
+gateway message                                 address and write data handshakes sees the old value,
+                                                and one taken more than 6 ``clk_core`` cycles after
+                                                the write response handshake the new one; in
+                                                between a message sees the old or the new value of
+                                                the whole register, and once one message has seen
+                                                the new value every later one does
+AXI4-Lite reset and a gateway message           a message taken within 16 ``clk_core`` cycles after
+                                                ``rst_axi_n`` falls may see CTRL, HALTn and SUSPEND
+                                                at their old values or at 0, and runs to its end
+                                                with the value that it saw
+CTRL.ENABLE cleared while a message waits       ``gw_ready`` is low from 6 ``clk_core`` cycles after
                                                 the write response handshake; a message taken
                                                 before then runs to its end
 add with the pool full and a cancel before it   the add takes the slot that the cancel freed
@@ -444,8 +460,8 @@ While ``rst_axi_n`` is low and for two ``clk_axi`` edges after it rises,
 ``axi_rvalid`` are 0. An AXI4-Lite reset alone ends any transfer in flight
 without a response, returns CTRL, HALT0 to HALT3 and SUSPEND to 0, and does not
 clear the counters. The book and its messages in flight are not touched, but
-with ENABLE at 0 the gateway takes no new message from 16 ``clk_core`` cycles
-after ``rst_axi_n`` falls.
+with CTRL.ENABLE at 0 the gateway takes no new message from 16 ``clk_core``
+cycles after ``rst_axi_n`` falls.
 
 Either link of a domain is usable on the first cycle in which its ready may be
 high. Both resets may be asserted together in any order.
