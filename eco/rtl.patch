@@ -156,16 +156,38 @@
  
    // admission state
    input  [4:0]   tr_credits,
-@@ -178,7 +180,8 @@
-                      (is_add & (quantity_zero | minimum_zero | minimum_over));
+@@ -145,6 +147,8 @@
+   wire        minimum_over;
+   wire        bad_field;
+   wire        halted;
++  wire        suspended;
++  wire [2:0]  checked_status;
  
+   assign opcode     = word_q[95:92];
+   assign provider   = word_q[91:84];
+@@ -180,11 +184,17 @@
    assign halted = (is_retail & (ctrl_retail_halt | symbol_halt[symbol])) |
--                  (is_add & (ctrl_add_halt | symbol_halt[symbol]));
-+                  (is_add & (ctrl_add_halt | symbol_halt[symbol])) |
-+                  (is_add & suspend_enable & (provider == suspend_provider));
+                   (is_add & (ctrl_add_halt | symbol_halt[symbol]));
  
-   assign status = ~(is_retail | is_add | is_cancel) ? STATUS_BAD_OPCODE :
-                   bad_field                         ? STATUS_BAD_FIELD  :
+-  assign status = ~(is_retail | is_add | is_cancel) ? STATUS_BAD_OPCODE :
+-                  bad_field                         ? STATUS_BAD_FIELD  :
+-                  halted                            ? STATUS_HALTED     :
+-                  (is_add & pool_full)              ? STATUS_POOL_FULL  :
+-                                                      STATUS_OK;
++  assign checked_status = ~(is_retail | is_add | is_cancel) ? STATUS_BAD_OPCODE :
++                          bad_field                         ? STATUS_BAD_FIELD  :
++                          halted                            ? STATUS_HALTED     :
++                          (is_add & pool_full)              ? STATUS_POOL_FULL  :
++                                                              STATUS_OK;
++
++  // The suspension overrides the late status checks after they have
++  // settled, so that it adds one gate to their path.
++  assign suspended = is_add & suspend_enable & (provider == suspend_provider);
++
++  assign status = (suspended & (checked_status != STATUS_BAD_FIELD)) ? STATUS_HALTED : checked_status;
+ 
+   assign message_valid = valid_q;
+ 
 --- a/rtl/sweep_engine.v
 +++ b/rtl/sweep_engine.v
 @@ -25,6 +25,8 @@
