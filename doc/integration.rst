@@ -184,3 +184,35 @@ against the routed block: in a harness with
 the block's port budgets, each model's port slacks lie within 6 ps above and
 15 ps below the block's own, and every budget is met. Arcs that touch an
 SRAM rest on its typical view and are estimates.
+
+9. Layout Checks
+================
+
+The block's DRC and LVS are those of the ``signoff`` command, and cover
+less than a foundry sign-off of the merged chip. The chip must run its own
+full DRC and LVS over the merged GDS, with the SRAM layouts in place.
+
+DRC runs the flow's KLayout deck for ASAP7, since the kit has no sign-off
+deck. The die is cut into 299 windows of about 10 um, and each run checks
+60 of them, drawn by the run's seed with the windows that hold more signal
+wire drawn more often. The markers in the rules that stock blocks break
+too are counted and not judged. These are the rules of the kit's cells and
+their abutment, the wire spacing rules that the technology LEF does not
+give the router, and the via arrays of the supply grid. The runs on the
+release layout are given in the table below.
+
+============ ====================== ============= ===================================
+Run          Windows checked        Other rules   Stock markers
+============ ====================== ============= ===================================
+R4           60 (seed 0)            0             40,391 in 14 rules
+D1 to D3     60 each (seeds 1 to 3) 0             39,614 to 40,087 in 12 to 14 rules
+all four     135 of 299             0             not summed
+============ ====================== ============= ===================================
+
+LVS traces the GDS's metal and vias to every pin of every cell, supply pins
+included, and finds opens, shorts and ports without their label. Each
+n-well must reach a tap. It holds each cell's layout equal to its library's
+and extracts no device, so the transistors of the kit's cells are not
+compared. The ten SRAMs have no layout in the block's GDS and are black
+boxes: only their pins are compared, with the spacing and shorts of the
+block's metal to those pins.

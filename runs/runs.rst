@@ -152,3 +152,43 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - 8,257
      - closure, section 10
+   * - D0
+     - DRC alone on the release 1.0 layout, seed 0, the draw of R4, 60 of 299
+       windows
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - release 1.1 checks, section 1
+   * - D1
+     - DRC alone on the release 1.0 layout, seed 1, 60 of 299
+       windows, 37 of them new
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - release 1.1 checks, section 1
+   * - D2
+     - DRC alone on the release 1.0 layout, seed 2, 60 of 299
+       windows, 25 of them new
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - release 1.1 checks, section 1
+   * - D3
+     - DRC alone on the release 1.0 layout, seed 3, 60 of 299
+       windows, 13 of them new, 135 in D0 to D3
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - release 1.1 checks, section 1

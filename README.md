@@ -53,7 +53,7 @@ in the release run R4. Runs are listed in `runs/runs.rst`.
 | Clock trunks on M6 and M7 | no trunk wire below M6 beyond stubs | 0 runs off M6 and M7 on 157 trunk nets (rule report) |
 | Reserved M6 and M7 tracks | no block shape | 0 of 44,228 shapes (rule report) |
 | Padding | every qualifying cell | 29,748 of 29,748 (rule report) |
-| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS pass |
+| DRC and LVS | no error beyond a stock block's | DRC: 0 markers outside the stock rules in the 60 sampled windows of 299; LVS pass on wiring and pins, no device extraction, SRAMs as black boxes |
 
 The clock trees reach the registers at 393 ps at SS, with 55 ps of skew at
 the registers, 26 ps at the port registers and 27 ps of clock slew at TT.
@@ -63,6 +63,18 @@ sign-off mutant check catches 28 of 30 and 18 of 20 mutants. Two of its
 survivors are caught by the probe testbench, which the sign-off bench
 cannot hold, and two change no behaviour that the specification defines
 (`runs/2026-12-23-closure.rst`, section 9).
+
+The DRC and LVS of the `signoff` command cover less than a foundry sign-off.
+DRC runs the flow's KLayout deck on 60 of the die's 299 windows of about
+10 um in each run, and counts without judging the markers in the rules that
+stock blocks break too (40,391 markers in 14 rules in R4). Three more draws
+on the same layout (runs D1 to D3) also found no marker outside those rules,
+and with R4's draw they cover 135 of the 299 windows
+(`runs/2026-12-23-release-1.1.rst`, section 1). LVS traces the GDS's metal
+and vias to the pins of every cell and holds each cell to its library's
+layout, but extracts no device, and it takes the ten SRAMs as black boxes
+whose pins alone are compared. The chip must run full DRC and LVS on the
+merged GDS (`doc/integration.rst`, section 9).
 
 ## Use
 
