@@ -46,7 +46,7 @@ eco-probe-bench: eco-source
 # constraints into its own folder.
 ECO_SYNTH    := $(ECO_DIR)/synth/$(TOP).v
 ECO_PATCH    := $(ECO_DIR)/patch/patch.tcl
-ECO_PNR      := $(ECO_DIR)/pnr
+ECO_PNR      ?= $(ECO_DIR)/pnr
 ECO_START    := $(FLOW_RESULTS)
 ECO_LIBERTY  := $(foreach flavour,RVT LVT SLVT,$(call slow_libs,$(flavour)))
 
@@ -139,3 +139,95 @@ $(ECO_PNR)/final.png: $(ECO_PNR)/final.def scripts/layout_picture.tcl
 eco-layout: eco-patch
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory $(ECO_PNR)/final.gds $(ECO_PNR)/final.png
+
+# ==================================================================
+# Own checks of the ECO database
+# ==================================================================
+
+# The own checks of release 1.0 on the ECO database as it stands, which
+# is never rebuilt here. Every check runs whatever the others give, each
+# into a folder under build/eco, pinned to the hand-off CPUs.
+ECO_CHECKS_DIR  := $(ECO_DIR)/checks
+ECO_HANDOFF     := $(ECO_DIR)/handoff
+ECO_NETLISTS    := $(ECO_SYNTH) $(ECO_PNR)/final.v
+ECO_CHECK_CPUS  ?= $(HANDOFF_CPUS)
+ECO_CHECK_JOBS  ?= $(HANDOFF_THREADS)
+ECO_CHECKS      := eco-probe-bench eco-reset-sim eco-scan-sim eco-slvt-share eco-check-floorplan \
+                   eco-cell-breakdown eco-handoff eco-abstract
+
+.PHONY: eco-checks eco-reset-sim eco-scan-sim eco-slvt-share eco-check-floorplan eco-cell-breakdown \
+        eco-handoff eco-abstract
+
+eco-checks:
+	@status=0; failed=""; \
+	for check in $(ECO_CHECKS); do \
+	    taskset -c $(ECO_CHECK_CPUS) $(MAKE) --no-print-directory $$check PROBE_JOBS=$(ECO_CHECK_JOBS) \
+	        || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	    echo "eco-checks: PASS, $(words $(ECO_CHECKS)) checks on $(ECO_PNR)"; \
+	else \
+	    echo "eco-checks: FAIL in$$failed"; \
+	fi; \
+	exit $$status
+
+# Reset simulation
+# The patched RTL comes from the copy's own description, and every run
+# also reads SUSPEND back after the resets.
+eco-reset-sim: eco-source
+	RESET_SIM_DESIGN=$(ECO_SRC)/design.json RESET_SIM_PLUSARGS=+read_suspend \
+	    $(MAKE) --no-print-directory reset-sim CHECKS_DIR=$(ECO_CHECKS_DIR) RESET_SIM_NETLISTS='$(ECO_NETLISTS)'
+
+# Scan shift and SLVT share
+eco-scan-sim:
+	$(MAKE) --no-print-directory scan-sim CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	    SCAN_NETLIST=$(ECO_PNR)/final.v SCAN_REPORT=$(ECO_PNR)/reports/scan_chains.rpt
+
+eco-slvt-share:
+	$(MAKE) --no-print-directory slvt-share SLVT_NETLISTS='$(ECO_NETLISTS)'
+
+# Floorplan targets on the final DEF
+eco-check-floorplan:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@CHECK_DEF=$(ECO_PNR)/final.def timeout 600 $(OPENROAD_CMD) scripts/check_floorplan.tcl \
+	    > $(ECO_CHECKS_DIR)/check_final.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE|check_floorplan|Error)' $(ECO_CHECKS_DIR)/check_final.log; \
+	exit $$status
+
+# The ECO database keeps the release cells under the names of release
+# synthesis. The patched synthesis numbers its cells afresh and matches
+# them by name only by chance, so the patch names the cells it added.
+eco-cell-breakdown:
+	$(PYTHON) scripts/cell_breakdown.py --synth $(FLOW_NETLIST) --eco-patch $(ECO_PATCH) --def $(ECO_PNR)/final.def
+
+# Hand-off of release 1.1
+ECO_HANDOFF_SETTINGS := HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_DB=$(ECO_PNR)/final.odb \
+                        HANDOFF_DEF=$(ECO_PNR)/final.def HANDOFF_GDS=$(ECO_PNR)/final.gds \
+                        HANDOFF_PARASITICS=$(ECO_PNR)/final.spef
+
+# The views print their checks only when they are built, so the stored
+# verdicts are printed again after the hand-off.
+eco-handoff:
+	@$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_SETTINGS)
+	@grep -h '^rule_report: ' $(ECO_HANDOFF)/$(FLOW_DESIGN).rules.rpt
+	@grep -h '^check_lef: ' $(ECO_HANDOFF)/work/check_lef/check_lef.log
+	@grep -h '^check_liberty: ' $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/work/check_liberty/$(corner)/model.log)
+	@echo "eco-handoff: PASS, $$(wc -l < $(ECO_HANDOFF)/SHA256SUMS) views and reports in $(ECO_HANDOFF)/SHA256SUMS"
+
+# The pins and outline of the block are frozen, so the abstract of
+# release 1.1 must equal release 1.0's, the built one when there is one.
+ECO_ABSTRACT           ?= $(ECO_HANDOFF)/$(FLOW_DESIGN).lef
+ECO_ABSTRACT_REFERENCE ?= $(firstword $(wildcard build/handoff/$(FLOW_DESIGN).lef) $(VIEWS_DIR)/$(FLOW_DESIGN).lef)
+
+eco-abstract:
+	@if [ ! -s $(ECO_ABSTRACT) ] || [ ! -s $(ECO_ABSTRACT_REFERENCE) ]; then \
+	    echo "eco-abstract: FAIL, no abstract in $(ECO_ABSTRACT) or in $(ECO_ABSTRACT_REFERENCE)"; \
+	    exit 1; \
+	elif cmp -s $(ECO_ABSTRACT_REFERENCE) $(ECO_ABSTRACT); then \
+	    echo "eco-abstract: PASS, $(ECO_ABSTRACT) equals $(ECO_ABSTRACT_REFERENCE)," \
+	        "$$(grep -c '^  PIN ' $(ECO_ABSTRACT)) pins, $$(wc -l < $(ECO_ABSTRACT)) lines"; \
+	else \
+	    echo "eco-abstract: FAIL, $(ECO_ABSTRACT) differs from $(ECO_ABSTRACT_REFERENCE):"; \
+	    diff $(ECO_ABSTRACT_REFERENCE) $(ECO_ABSTRACT) | head -n 10; \
+	    exit 1; \
+	fi

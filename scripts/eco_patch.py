@@ -586,8 +586,18 @@ class Patch:
         if inst == "PORT":
             if pin not in self.placed.driver:
                 raise SystemExit("eco_patch: port %s is not in the placed netlist" % pin)
-            self.mapped[net] = pin
-            return pin
+            # New logic reads an input port behind its port buffer, as
+            # every other cell of the block does.
+            result = pin
+            loads = self.placed.loads[pin]
+            if len(loads) == 1:
+                load, load_pin = loads[0]
+                master, pins = self.placed.insts[load]
+                cell = self.cells.get(master)
+                if cell is not None and cell.buffer:
+                    result = pins[list(cell.code)[0]]
+            self.mapped[net] = result
+            return result
         master, pins = self.new.insts[inst]
         cell = self.cells.get(master)
         if master == self.new.macro or cell.sequential:

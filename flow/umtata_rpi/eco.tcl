@@ -89,6 +89,38 @@ proc clock_port {net} {
   return $port
 }
 
+# Every start cell keeps its place and orientation; a step that moved
+# one stops before it writes its database.
+proc start_cells {results} {
+  set block [ord::get_db_block]
+  set cells {}
+  set handle [open $results/eco_start_insts.txt]
+  while {[gets $handle line] >= 0} {
+    lassign $line name x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: start cell $name is gone"
+    }
+    lappend cells [list $inst $x $y $orient]
+  }
+  close $handle
+  return $cells
+}
+
+proc check_start_cells {results} {
+  set moved 0
+  foreach cell [start_cells $results] {
+    lassign $cell inst x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      puts "eco: start cell [$inst getName] moved"
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "eco: $moved start cells moved"
+  }
+}
+
 proc is_filler {inst} {
   return [string match FILLER* [[$inst getMaster] getName]]
 }
@@ -134,9 +166,12 @@ if {$eco_step eq "patch"} {
 
   set start_insts [$block getInsts]
   set start_status [dict create]
+  set handle [open $results/eco_start_insts.txt w]
   foreach inst $start_insts {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
+    puts $handle [list [$inst getName] {*}[$inst getLocation] [$inst getOrient]]
   }
+  close $handle
   set handle [open $results/eco_start_nets.txt w]
   foreach net [$block getNets] {
     puts $handle [list [$net getName] [pin_list $net]]
@@ -379,13 +414,24 @@ if {$eco_step eq "patch"} {
   }
 
   # The pin that drives each scan output, found back from the port
-  # through its buffers to the net of the chain's last element
+  # through the buffers that serve the port alone. A buffer that also
+  # feeds logic stays on its net, and the pin behind it is moved.
+  proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr count
+      }
+    }
+    return $count
+  }
+
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set bterm [$block findBTerm "$scan_out_port\[$chain\]"]
     set last [output_net [find_inst [dict get $old_predecessor "out$chain"]]]
     set sink $bterm
     set net [$bterm getNet]
-    while {$net ne $last} {
+    while {$net ne $last && [load_count $net] == 1} {
       set driver ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -583,11 +629,7 @@ if {$eco_step eq "patch"} {
   slacks "patched, after repair"
   release_start_cells
 
-  set handle [open $results/eco_start_insts.txt w]
-  foreach inst $start_insts {
-    puts $handle [$inst getName]
-  }
-  close $handle
+  check_start_cells $results
   write_db $results/eco_1_patch.odb
 }
 
@@ -603,11 +645,9 @@ if {$eco_step eq "shift"} {
   set block [ord::get_db_block]
 
   set start_insts {}
-  set handle [open $results/eco_start_insts.txt]
-  while {[gets $handle name] >= 0} {
-    lappend start_insts [$block findInst $name]
+  foreach cell [start_cells $results] {
+    lappend start_insts [lindex $cell 0]
   }
-  close $handle
 
   # ----------------------------------------------------------------
   # Shift-mode hold of the touched nets
@@ -616,15 +656,17 @@ if {$eco_step eq "shift"} {
   # The nets and cells held in the patch step are still held, so hold
   # buffers go only onto nets that the ECO touched, the rewired scan
   # nets among them.
+  # Start cells are locked before repair too, since repair legalizes the
+  # cells that it adds and would push unlocked neighbours aside.
   global_route -start_incremental
   estimate_parasitics -global_routing
   slacks "shift mode, before repair"
-  repair_timing -hold -hold_margin 20
   foreach inst $start_insts {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
+  repair_timing -hold -hold_margin 20
   detailed_placement
   foreach inst $start_insts {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -670,6 +712,7 @@ if {$eco_step eq "shift"} {
   }
   puts "eco: $touched nets touched, $unwired of them lose their wires"
 
+  check_start_cells $results
   file mkdir $results/route
   write_db     $results/route/4_1_global_route.odb
   write_def    $results/route/4_1_global_route.def
@@ -698,13 +741,11 @@ if {$eco_step eq "timing"} {
   slacks "routed, before repair"
 
   set start_insts {}
-  set handle [open $results/eco_start_insts.txt]
-  while {[gets $handle name] >= 0} {
-    set inst [$block findInst $name]
+  foreach cell [start_cells $results] {
+    set inst [lindex $cell 0]
     lappend start_insts $inst
     $inst setDoNotTouch 1
   }
-  close $handle
   set start_nets [dict create]
   set handle [open $results/eco_start_nets.txt]
   while {[gets $handle line] >= 0} {
@@ -722,13 +763,13 @@ if {$eco_step eq "timing"} {
   }
 
   global_route -start_incremental
-  repair_timing -setup -setup_margin 10
-  repair_timing -hold -hold_margin 10
   foreach inst $start_insts {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin 10
   detailed_placement
   foreach inst $start_insts {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -757,6 +798,7 @@ if {$eco_step eq "timing"} {
   detailed_route -output_drc $reports/eco_timing_route.drc.rpt -droute_end_iter 64 -verbose 1
   slacks "routed again, on the repair's estimates"
 
+  check_start_cells $results
   write_db  $results/4_2_route.odb
   write_def $results/4_2_route.def
 }
