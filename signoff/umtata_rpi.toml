@@ -113,13 +113,11 @@ built     = "build/handoff/umtata_rpi.*.lib"
 # Faults caught by the probe testbench
 # ------------------------------------------------------------------
 
-# Both survive the mutant check, whose bench cannot see the SRAM pins.
-[[fault]]
-name    = "sram_ce_stuck"
-patch   = "tests/faults/sram_ce_stuck.patch"
-command = "make probe-bench"
-says    = "PROBE-BENCH FAIL: 11 of 11 runs failed"
-
+# The same-bank tie survives the mutant check, whose bench cannot see
+# the SRAM pins. The SRAM enable tied at the macro pin survives it too,
+# and release 1.0's probe testbench misses it as well, since it samples
+# the wrapper ports. Release 1.1's probe testbench samples the macro pins,
+# and its configuration plants that fault.
 [[fault]]
 name    = "add_same_bank_stuck"
 patch   = "tests/faults/add_same_bank_stuck.patch"

@@ -101,7 +101,7 @@ workload = "test=workload"
 # ------------------------------------------------------------------
 
 [frozen]
-start  = "build/pnr/final.odb"
+start  = "build/pnr/final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 is a functional ECO on the routed release 1.0 layout, which keeps its pins, outline and every placed cell"
 
