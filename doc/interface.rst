@@ -331,14 +331,14 @@ other resting order.
 
 Because a skipped order counts as examined, ``D`` orders of the suspended
 provider at the head of the best levels take up a whole sweep. For example,
-with eight such orders at level 7 of a symbol-side and one order of another
+with ``D`` such orders at level 7 of a symbol-side and one order of another
 provider at level 6, every retail order against that side ends with qty_a 0
-at cycle ``D + 6``, while the indicator still shows levels 7 and 6. Cancelling
-the suspended provider's orders, or halting the symbol, ends this.
+at cycle ``D + 6``, while the indicator still shows levels 7 and 6. Clearing
+SUSPEND.ENABLE, or cancelling the suspended provider's orders, ends this.
 
-Each message sees one value of SUSPEND for its whole run, which for a retail
-order includes every order that it examines. The value is taken, with
-PROVIDER and ENABLE together, in the cycle after the message is taken. The timing of section 6.6 holds
+Each message uses one value of the whole SUSPEND register for its whole run,
+which for a retail order includes every order that it examines. Section 8
+gives the cycle in which the value is taken. The timing of section 6.6 holds
 whatever SUSPEND holds.
 
 7. Registers
@@ -415,17 +415,24 @@ counter clear and a counted event in one        the counter holds the events of 
 counter read while events are counted           the value lies between the counts before and after
                                                 the read address handshake, and is exact while
                                                 the block is idle
-write of CTRL, HALTn or SUSPEND and a           a message taken before the later of the write
-gateway message                                 address and write data handshakes sees the old value,
-                                                and one taken more than 6 ``clk_core`` cycles after
-                                                the write response handshake the new one; in
-                                                between a message sees the old or the new value of
-                                                the whole register, and once one message has seen
-                                                the new value every later one does
-AXI4-Lite reset and a gateway message           a message taken within 16 ``clk_core`` cycles after
-                                                ``rst_axi_n`` falls may see CTRL, HALTn and SUSPEND
-                                                at their old values or at 0, and runs to its end
-                                                with the value that it saw
+write of CTRL, HALTn or SUSPEND and a           a message uses the register values of its cycle 0,
+gateway message                                 the ``clk_core`` cycle that begins on the edge on
+                                                which it is taken (section 6.6); a message taken
+                                                before the later of the write address and write
+                                                data handshakes sees the old value, and one taken
+                                                more than 6 ``clk_core`` cycles after the write
+                                                response handshake the new one; in between a
+                                                message sees the old or the new value of the whole
+                                                register, and once one message has seen the new
+                                                value every later one does
+writes of two of CTRL, HALTn and SUSPEND and a  messages see the writes in the order of their write
+gateway message                                 handshakes, so a message that sees the later write
+                                                also sees the earlier one
+AXI4-Lite reset and a gateway message           a message taken before ``rst_axi_n`` rises may see
+                                                each of CTRL, HALTn and SUSPEND at its old value or
+                                                at 0, register by register, and runs to its end
+                                                with the values that it saw; one taken after the
+                                                rise sees 0 in each until it is written
 CTRL.ENABLE cleared while a message waits       ``gw_ready`` is low from 6 ``clk_core`` cycles after
                                                 the write response handshake; a message taken
                                                 before then runs to its end
