@@ -11,7 +11,9 @@ Umtata-RPI Design Review
 ========
 
 The plan was reviewed twice, each time against the requirements and the plan
-alone. Each finding below was shown by a concrete case. The table gives the
+alone. The provider suspension of release 1.1 was reviewed once more, against
+the requirements, the specification with the change and the plan, by a
+reviewer with no part in the change. Each finding below was shown by a concrete case. The table gives the
 case, its severity, the fix now in the specification, and the test or run that
 covers it. Runs are named as in the run table.
 
@@ -141,3 +143,126 @@ The second review added the findings below.
      - The add is taken, changes nothing and is acknowledged with POOL_FULL.
        ``gw_ready`` does not depend on free slots.
      - bench run ``test=limits`` (513th add, then a cancel, then an add)
+
+3. Release 1.1 Findings
+=======================
+
+The review of the provider suspension gave the findings C1 to C9 below. E1 to
+E3 were found in the change request itself. Runs are named as in the run
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - The plan gave no place for the SUSPEND value in the engine. Read as a
+       level, it lets one sweep fill a provider's order at cycle 4 and skip
+       another of the same provider at cycle 6 after a write in between. An
+       add checked after cycle 0 would also read the old tail of a HALTED add.
+     - serious
+     - The engine loads a copy of PROVIDER and ENABLE with the message's
+       fields when the message is taken, and every fill decision of the sweep
+       uses that copy. The add check sits in ingress decode on the ingress
+       register, with the other status checks. The Block Plan, section 14,
+       states both.
+     - bench run ``test=suspend`` (writes on each side of the window) and the
+       random runs with SUSPEND written at random; probe testbench (no SRAM
+       access after a HALTED add)
+   * - C2
+     - The cycle whose SUSPEND value a message uses was given twice, and "the
+       cycle after the message is taken" could be read as cycle 1, which
+       contradicts the old-value bound of the meeting table.
+     - moderate
+     - Section 8 of the specification gives the rule once: a message uses the
+       register values of its cycle 0. Section 6.9 refers to it.
+     - bench run ``test=suspend``; model check of the window in every run
+   * - C3
+     - After an AXI4-Lite reset software writes SUSPEND and then CTRL, and
+       nothing said that a message admitted by the new CTRL.ENABLE also sees
+       the new SUSPEND.
+     - moderate
+     - Section 8 states that messages see writes to CTRL, HALTn and SUSPEND in
+       the order of their write handshakes, which the design gives because
+       each register loads on its handshake and a message reads all of them in
+       its cycle 0. The integration notes give the restore sequence.
+     - bench run ``test=suspend`` (SUSPEND across an AXI4-Lite reset); no
+       directed test writes SUSPEND and CTRL back to back at every offset
+   * - C4
+     - Appending the new ``clk_axi`` flops to chain 7 leaves it up to 9 flops
+       longer than the others, against the rule of one.
+     - moderate
+     - The ECO cuts the release stitch order again into equal parts after
+       inserting each new flop beside its nearest scan flop of the same clock,
+       which moves flops at chain ends by their scan connections alone.
+     - floorplan check (chains) and scan shift simulation on the ECO database
+   * - C5
+     - A new cell legalized against a padded neighbour leaves that neighbour
+       without its free site, and the rule report fails.
+     - moderate
+     - Only the new cells move, legalized with the padding of the kit rules,
+       and the fill cells are removed before and placed again after routing.
+     - rule report on the ECO database
+   * - C6
+     - The AXI4-Lite reset window of 16 cycles overlapped the first write
+       after a minimum-length reset, so two rows of the meeting table gave
+       different outcomes for one add.
+     - minor
+     - The window ends when ``rst_axi_n`` rises. The registers clear on the
+       first ``clk_axi`` edge of the reset, well within its minimum length.
+     - bench run ``test=suspend`` (SUSPEND across an AXI4-Lite reset)
+   * - C7
+     - A retail order admitted by the old CTRL.ENABLE at the edge where an
+       AXI4-Lite reset clears the registers sees SUSPEND at 0 and can trade
+       with the suspended provider.
+     - minor
+     - No design change. An AXI4-Lite reset is a recovery step that lifts
+       every halt and the suspension at once. The specification allows each
+       register old or 0, and the integration notes tell software to stop the
+       gateway first where a suspension must hold across the reset.
+     - bench run ``test=resets`` with the model's either-value window
+   * - C8
+     - Several facts of the change were stated twice, and the example used a
+       depth of eight instead of ``D``.
+     - minor
+     - The sampling rule and the reset window stand once, in section 8, and
+       the example is given in ``D``.
+     - none (document)
+   * - C9
+     - The fill decision path had no written budget. The provider compare is
+       about four gate levels from registered fields and fits only as an early
+       input to the decision.
+     - minor
+     - The compare joins the fill decision beside the minimum-size compare,
+       as one more input of its final gate. The Block Plan, section 14, gives
+       the path's slack from the ECO sign-off run.
+     - setup of the ECO sign-off run
+   * - E1
+     - Fill cells listed under ``except`` in the frozen table match no change,
+       since the frozen check compares only cells with signal pins, and a
+       name under ``except`` that matches nothing fails.
+     - serious
+     - The frozen table keeps pins, pin order, outline and placement with no
+       ``except``. The ECO moves and removes no start cell, and the run record
+       lists the fill cells that gave way.
+     - the ECO configuration's ``frozen`` check
+   * - E2
+     - New ``clk_axi`` flops appended to chain 7 make it 1,459 flops long,
+       and new ``clk_core`` flops spread over the chains add tree crossings
+       without lockup latches.
+     - serious
+     - As C4. Each new flop joins a chain beside a flop of its own clock, so
+       chain 7 keeps its one crossing and its latch.
+     - floorplan check (chains) and scan shift simulation on the ECO database
+   * - E3
+     - CI left coverage of the patched RTL to ``make signoff``, so a bench
+       that missed a branch of the change passed CI.
+     - serious
+     - CI runs lock, design, bench, coverage and mutants on the ECO
+       configuration, as on release 1.0.
+     - CI's function step on the ECO configuration
