@@ -65,6 +65,15 @@ rst_axi_n   4 ``clk_axi`` cycles              AXI4-Lite
 What a reset of one domain alone does is given in section 9 of the Interface
 Specification.
 
+An AXI4-Lite reset returns CTRL, HALT0 to HALT3 and SUSPEND to 0, so it lifts
+a provider suspension at once, and messages taken while ``rst_axi_n`` is low
+may already trade with that provider. Software that must hold a suspension
+across an AXI4-Lite reset stops the gateway first. After the reset, software
+writes SUSPEND and HALT0 to HALT3, waits for their write responses, and
+writes CTRL last. Messages see the writes in the order of their write
+handshakes (Interface Specification, section 8), so no message is taken with
+CTRL.ENABLE at 1 before the suspension holds again.
+
 4. Scan
 =======
 
@@ -72,18 +81,24 @@ The block has full scan in eight chains, shifted by ``clk_scan`` at 100 MHz
 on both clock ports with ``scan_en`` at 1. Each chain inverts, because the
 kit's scan flop has only an inverted output.
 
-============ ============ ==============================================
-Chain        Flops        Ends
-============ ============ ==============================================
-0 to 6       1,449 or     ``scan_in[n]`` to ``scan_out[n]``
-             1,450
-7            1,449 or     ``scan_in[7]`` to ``scan_out[7]``, passing from the
-             1,450        ``clk_core`` tree to the ``clk_axi`` tree once,
-                          through one lockup latch
-============ ============ ==============================================
+============ ============= ============= ======================================
+Chain        Flops, 1.0    Flops, 1.1    Ends
+============ ============= ============= ======================================
+0 to 2       1,450         1,452         ``scan_in[n]`` to ``scan_out[n]``
+3 to 5       1,449         1,452         ``scan_in[n]`` to ``scan_out[n]``
+6            1,449         1,451         ``scan_in[6]`` to ``scan_out[6]``
+7            1,449         1,451         ``scan_in[7]`` to ``scan_out[7]``,
+                                         passing from the ``clk_core`` tree to
+                                         the ``clk_axi`` tree once, through one
+                                         lockup latch
+============ ============= ============= ======================================
 
-The chains hold 11,595 scan flops in all. The six reset synchronizer flops
-are not in any chain. The shift timing is signed off with every port at a
+The chains hold 11,595 scan flops in release 1.0 and 11,614 in release 1.1,
+whose 19 new registers are 10 ``clk_axi`` registers in chain 7's ``clk_axi``
+segment and 9 ``clk_core`` registers beside their nearest scan flop. Release
+1.1 cuts the stitch order of release 1.0 again into equal parts, so flops at
+the ends of chains moved to the next chain by a change of their scan
+connections alone. The six reset synchronizer flops are not in any chain. The shift timing is signed off with every port at a
 quarter of the tester period (2.5 ns) for input and output delay.
 
 5. Pins
