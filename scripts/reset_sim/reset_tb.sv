@@ -20,7 +20,8 @@ module reset_tb;
   localparam int  WAIT_CYCLES  = 200;
   localparam int  LIMIT_CYCLES = 2000;
 
-  localparam bit [11:0] CTRL_ADDRESS = 12'h004;
+  localparam bit [11:0] CTRL_ADDRESS    = 12'h004;
+  localparam bit [11:0] SUSPEND_ADDRESS = 12'h040;
 
   localparam bit [2:0] WORD_FILL        = 3'd1;
   localparam bit [2:0] WORD_RETAIL_DONE = 3'd2;
@@ -260,6 +261,36 @@ module reset_tb;
     axi_cycles(1);
   endtask
 
+  task automatic axi_read(bit [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    bit taken;
+    axi_araddr  = address;
+    axi_arvalid = 1;
+    axi_rready  = 1;
+    waited      = 0;
+    do begin
+      taken = axi_arready === 1'b1;
+      axi_cycles(1);
+      if (++waited > WAIT_CYCLES) begin
+        fail("AXI read never taken");
+        break;
+      end
+    end while (!taken);
+    axi_arvalid = 0;
+    waited = 0;
+    while (axi_rvalid !== 1'b1) begin
+      axi_cycles(1);
+      if (++waited > WAIT_CYCLES) begin
+        fail("no AXI read data");
+        break;
+      end
+    end
+    data     = axi_rdata;
+    response = axi_rresp;
+    axi_cycles(1);
+    axi_rready = 0;
+  endtask
+
   task automatic send_message(bit [95:0] word);
     int waited;
     bit taken;
@@ -288,11 +319,15 @@ module reset_tb;
   // Sequence
   // ================================================================
 
-  int  axi_phase   = 0;
-  real asserted_at = 0.0;
+  int          axi_phase        = 0;
+  real         asserted_at      = 0.0;
+  bit          read_suspend     = 0;
+  logic [31:0] suspend_value;
+  logic [1:0]  suspend_response;
 
   initial begin
     void'($value$plusargs("axi_phase=%d", axi_phase));
+    read_suspend = $test$plusargs("read_suspend");
     $timeformat(-9, 3, " ns", 0);
 
     // Start from an unknown state with no reset, so that every
@@ -332,6 +367,16 @@ module reset_tb;
     step_name = "idle";
     core_cycles(IDLE_CYCLES);
 
+    // Release 1.1 only: SUSPEND must read exactly 0 once the resets are
+    // released, before any write, since a known but nonzero value would
+    // suspend a provider without a failing control output.
+    if (read_suspend) begin
+      step_name = "suspend read";
+      axi_read(SUSPEND_ADDRESS, suspend_value, suspend_response);
+      if (suspend_response !== 2'b00 || suspend_value !== 32'd0)
+        fail($sformatf("SUSPEND reads %h with response %b after reset", suspend_value, suspend_response));
+    end
+
     // Traffic: enable, one add on the sell side, then a retail buy that
     // sweeps it with the pool memory still unknown. The sinks were not
     // ready until now, so no output register was cleared by a transfer.
@@ -366,8 +411,8 @@ module reset_tb;
       fail($sformatf("expected 2 indicator words, saw %0d", md_words));
 
     if (failures == 0) begin
-      $display("RESET-TB PASS axi_phase %0d, %0d cycles, %0d trade-reporting and %0d indicator words",
-               axi_phase, core_cycle, tr_words, md_words);
+      $display("RESET-TB PASS axi_phase %0d, %0d cycles, %0d trade-reporting and %0d indicator words%s",
+               axi_phase, core_cycle, tr_words, md_words, read_suspend ? ", SUSPEND 0 after reset" : "");
       $finish;
     end
     $display("RESET-TB FAIL with %0d errors", failures);

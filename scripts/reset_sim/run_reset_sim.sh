@@ -7,6 +7,9 @@
 # Usage: run_reset_sim.sh OUT_DIR [NETLIST ...]
 # RESET_SIM_CMD holds the simulator command, which takes a file list
 # as its last argument, and comes from the make include.
+# RESET_SIM_DESIGN names another design description, whose RTL paths
+# are taken from its own folder, and RESET_SIM_PLUSARGS adds plusargs
+# to every run.
 
 set -u
 
@@ -36,8 +39,11 @@ trap '[ -n "$verdict" ] || echo "RESET-SIM FAIL: the runner stopped"' EXIT
 mkdir -p "$out_dir" || fail "cannot make $out_dir"
 out_dir=$(cd "$out_dir" && pwd)
 
+description=${RESET_SIM_DESIGN:-$root/design.json}
 rtl_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-  "$root/design.json") || fail "cannot read the RTL list of design.json"
+  "$description") || fail "cannot read the RTL list of ${RESET_SIM_DESIGN:-design.json}"
+description_root=$(cd "$(dirname "$description")" && pwd)
+plusargs=${RESET_SIM_PLUSARGS:-}
 
 python3 "$root/scripts/scan_shift/cell_models.py" --output-delay 0.05 "$out_dir/cells/asap7_cells.v" \
   > "$out_dir/cells.log" 2>&1 || { cat "$out_dir/cells.log"; fail "no cell models"; }
@@ -52,7 +58,7 @@ for file in "$sram_model" "$bench"; do
 done
 
 designs=(rtl)
-printf '%s\n' $rtl_files | sed "s|^|$root/|" > "$out_dir/rtl.files"
+printf '%s\n' $rtl_files | sed "s|^|$description_root/|" > "$out_dir/rtl.files"
 
 for netlist in "${netlists[@]}"; do
   [ -f "$netlist" ] || fail "missing netlist $netlist"
@@ -79,6 +85,7 @@ for design in "${designs[@]}"; do
       echo "$out_dir/cells/asap7_cells.v"
       echo "$bench"
       echo "+axi_phase=$phase"
+      [ -z "$plusargs" ] || printf '%s\n' $plusargs
     } > "$run.f"
 
     start=$(date +%s%N)
