@@ -61,15 +61,39 @@ def placed_instances(path):
     return placed
 
 
+# Cells and registers that a functional patch adds, by name
+def patch_instances(path):
+    cells = {}
+    section = None
+    entry = re.compile(r"^\s*\{(?:\{([^{}]+)\}|(\S+))\s+(\S+)")
+    with open(path) as handle:
+        for line in handle:
+            opening = re.match(r"^set (eco_cells|eco_registers) \{", line)
+            if opening:
+                section = opening.group(1)
+            elif line.startswith("}"):
+                section = None
+            elif section:
+                match = entry.match(line)
+                if match:
+                    cells[plain(match.group(1) or match.group(2))] = section
+    if not cells:
+        sys.exit(f"cell_breakdown: no patch cell in {path}")
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--macro", default="fakeram_256x64")
+    parser.add_argument("--eco-patch", help="patch script of an ECO on the database of --synth")
     args = parser.parse_args()
 
     synthesized = synthesized_instances(args.synth)
     placed = placed_instances(args.def_file)
+    patch = patch_instances(args.eco_patch) if args.eco_patch else {}
+    patched = {"eco_cells": 0, "eco_registers": 0}
 
     counts = {label: 0 for label, _ in ADDED}
     kept = 0
@@ -80,6 +104,8 @@ def main():
     for name, master in placed.items():
         if master == args.macro:
             macros += 1
+        elif name in patch:
+            patched[patch[name]] += 1
         elif name in synthesized:
             kept += 1
             if master.startswith("SDFH") and not synthesized[name].startswith("SDFH"):
@@ -101,11 +127,16 @@ def main():
     rows = [("synthesized cells", synthesized_cells),
             ("  removed or merged by repair", -removed),
             ("  of these, flops made scan flops", scan)]
+    if args.eco_patch:
+        rows += [("ECO patch logic", patched["eco_cells"]),
+                 ("ECO registers", patched["eco_registers"]),
+                 ("  of the patch, not placed", -sum(1 for name in patch if name not in placed))]
     rows += [(label, counts[label]) for label, _ in ADDED]
-    total = kept + sum(counts.values())
+    total = kept + sum(patched.values()) + sum(counts.values())
     logic = total - counts["taps and end caps"]
 
-    print(f"cell_breakdown: {args.def_file} against {args.synth}")
+    print(f"cell_breakdown: {args.def_file} against {args.synth}"
+          + (f" and the patch {args.eco_patch}" if args.eco_patch else ""))
     print(f"{'origin':34s} {'instances':>9s}")
     for label, value in rows:
         print(f"{label:34s} {value:9d}")
