@@ -58,6 +58,7 @@ probe-bench:
 # ================================================================
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_suspend.toml
 EARLY_INPUT    ?= $(SYNTH_NETLIST)
 
 early: $(EARLY_INPUT)
@@ -66,8 +67,9 @@ early: $(EARLY_INPUT)
 # The whole layout is built to GDS first, then the hand-off views,
 # which the sign-off run compares with the committed copies in views/.
 # The hand-off stops while the rule report fails, and the sign-off run
-# and the project's own checks run whatever the verdict. Any failure
-# fails the target.
+# and the project's own checks run whatever the verdict. Release 1.1
+# follows on the same routed database: the ECO, its sign-off run and its
+# own checks. Any failure fails the target.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS    = probe-bench reset-sim scan-sim slvt-share check-floorplan cell-breakdown $(HANDOFF_CHECKS)
 
@@ -78,6 +80,9 @@ signoff: layout
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-layout || { echo "signoff: eco-layout failed"; status=1; }; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
 	exit $$status
 
 # ================================================================

@@ -109,6 +109,13 @@ reason = "release 1.1 is a functional ECO on the routed release 1.0 layout, whic
 # Targets of the ECO
 # ------------------------------------------------------------------
 
+# The patch is 524 cells (505 logic cells and 19 registers, listed in the
+# ECO's run record); its repair may add buffers and hold cells up to a
+# fifth of that.
+[[goal]]
+figure = "cells_added"
+max    = 629
+
 [[goal]]
 figure = "cells_moved"
 max    = 0
