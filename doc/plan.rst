@@ -596,3 +596,73 @@ Outline      Width x height         Area
 die          222.102 x 125.280 um   27,825 um2
 core         219.402 x 120.960 um   26,539 um2
 ============ ====================== ===========
+
+14. Release 1.1: Provider Suspension
+====================================
+
+Release 1.1 adds provider suspension (Interface Specification, section 6.9)
+as a functional ECO on the routed database of release 1.0. The RTL,
+testbench and scripts of release 1.0 stay as they are, and the change is a
+patch that the build applies to a copy of them.
+
+14.1 Logic
+----------
+
+SUSPEND is a ``clk_axi`` register of 9 bits beside CTRL and HALT0 to HALT3,
+and the write index of the register file grows by one bit to reach 0x040. A
+message uses the values of its cycle 0, like the halt bits.
+
+* Ingress decode compares the provider field of the ingress register with
+  SUSPEND.PROVIDER in cycle 0. The result overrides the settled status checks
+  in one gate, so that a suspended add is HALTED unless a field check failed
+  first, and a HALTED add makes no SRAM access after cycle 0.
+* The engine loads a copy of PROVIDER and ENABLE (9 ``clk_core`` registers)
+  with the message's other fields at the end of cycle 0. Every fill decision
+  of the sweep uses that copy, so one sweep sees one value.
+* The fill decision takes the provider compare of each record as one more
+  input beside the minimum-size compare. A suspended record is skipped as an
+  unmet minimum is, and counts among the ``D`` records examined.
+
+The change adds 19 registers, 10 in ``clk_axi`` and 9 in ``clk_core``. The
+crossing from SUSPEND to the engine is a single-cycle path between the two
+synchronous clocks, timed with the uncertainty of section 7 and repaired for
+hold like the other crossings.
+
+14.2 ECO
+--------
+
+The ECO runs on the routed database in the steps below. No start cell moves,
+and every step stops if one has moved.
+
+============ ==================================================================
+Step         Work
+============ ==================================================================
+patch        the patched RTL is synthesized with the block's script; every
+             register input, clock gate enable, SRAM input and output port
+             whose function changed is found by random simulation and formal
+             proof; its new cone is copied from the new netlist, down to the
+             placed nets that a proof shows equal; the fill cells are removed
+patch        each new cell goes to the mean place of the placed cells on its
+             nets and is legalized with the padding of the kit rules, while
+             every start cell is locked
+patch        new registers take the leaf clock net and the scan enable net of
+             the nearest scan flop on the same ungated tree
+patch        each new register joins the stitch order beside its nearest scan
+             flop of the same clock, and the order is cut again into eight
+             chains within one flop, which rewires only scan pins
+patch        setup, hold, slew and load repair of the touched nets, with every
+             start cell and every untouched net held; incremental global route
+shift        shift-mode hold repair of the touched nets, rewired scan nets
+             included, with a margin of 20 ps
+route        detailed route of the nets without wires; every other wire stays
+timing       the touched paths are timed on extracted wires, repaired once
+             more and routed again in place
+fill, final  fill cells are placed again, and the database, netlist, SPEF and
+             GDS are written by the flow's own final stages
+============ ==================================================================
+
+14.3 Results
+------------
+
+The ECO's figures are those of the release run of release 1.1, given in the
+run record of the release 1.1 ECO and in the README.
