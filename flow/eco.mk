@@ -231,3 +231,17 @@ eco-abstract:
 	    diff $(ECO_ABSTRACT_REFERENCE) $(ECO_ABSTRACT) | head -n 10; \
 	    exit 1; \
 	fi
+
+# Slack of the touched endpoints on the release database and on the ECO's
+PATHS_CMD = FLOW_DESIGN=$(FLOW_DESIGN) FLOW_KIT=$(FLOW_KIT) ECO_PATCH=$(ECO_PATCH) \
+    timeout 1200 taskset -c $(PNR_CPUS) $(PNR_CMD) scripts/eco_paths.tcl
+
+.PHONY: eco-paths
+
+eco-paths: $(ECO_PATCH) $(ECO_START)/final.odb $(ECO_PNR)/final.odb
+	@mkdir -p $(ECO_PNR)/reports
+	PATHS_RESULTS=$(ECO_START) PATHS_REPORT=$(ECO_PNR)/reports/eco_paths_before.rpt $(PATHS_CMD) \
+	    > $(ECO_LOGS)/eco_paths_before.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_paths_before.log; exit 1; }
+	PATHS_RESULTS=$(ECO_PNR) PATHS_REPORT=$(ECO_PNR)/reports/eco_paths_after.rpt $(PATHS_CMD) \
+	    > $(ECO_LOGS)/eco_paths_after.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_paths_after.log; exit 1; }
+	@grep -h '^eco paths:' $(ECO_PNR)/reports/eco_paths_before.rpt $(ECO_PNR)/reports/eco_paths_after.rpt
