@@ -205,10 +205,11 @@ ECO_HANDOFF_SETTINGS := HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_DB=$(ECO_PNR)/final.o
                         HANDOFF_DEF=$(ECO_PNR)/final.def HANDOFF_GDS=$(ECO_PNR)/final.gds \
                         HANDOFF_PARASITICS=$(ECO_PNR)/final.spef
 
-# The views print their checks only when they are built, so the stored
-# verdicts are printed again after the hand-off.
+# Every view and check is tried even after one fails. The views print
+# their checks only when they are built, so the stored verdicts are
+# printed again after the hand-off.
 eco-handoff:
-	@$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_SETTINGS)
+	@$(MAKE) --no-print-directory --keep-going handoff $(ECO_HANDOFF_SETTINGS)
 	@grep -h '^rule_report: ' $(ECO_HANDOFF)/$(FLOW_DESIGN).rules.rpt
 	@grep -h '^check_lef: ' $(ECO_HANDOFF)/work/check_lef/check_lef.log
 	@grep -h '^check_liberty: ' $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/work/check_liberty/$(corner)/model.log)
