@@ -60,7 +60,8 @@
       "+test=stalls",
       "+test=resets",
       "+test=minreset",
-      "+test=registers"
+      "+test=registers",
+      "+test=suspend"
     ]
   },
   "spec": "doc/interface.rst",
