@@ -192,3 +192,40 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - --
      - release 1.1 checks, section 1
+   * - X1
+     - release 1.1 ECO to GDS, first complete run
+     - -0.013 (flow extraction)
+     - -0.013
+     - +0.009
+     - 0
+     - 0
+     - 8,438
+     - release 1.1 ECO, section 4
+   * - X2
+     - release 1.1 ECO to GDS, suspension as a last gate of the status
+     - +0.016 (flow extraction)
+     - 0.000
+     - +0.017
+     - 0
+     - 0
+     - --
+     - release 1.1 ECO, section 4
+   * - X3
+     - sign-off of X2, logic, timing, layout and decks groups
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - release 1.1 ECO, section 5
+   * - X4
+     - ECO to GDS with locked start cells and port-side scan rewires, and
+       its sign-off of the logic, timing and layout groups
+     - +0.023
+     - 0.000
+     - +0.016
+     - 0
+     - 0
+     - 8,323
+     - release 1.1 ECO, section 5
