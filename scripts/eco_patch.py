@@ -586,16 +586,20 @@ class Patch:
         if inst == "PORT":
             if pin not in self.placed.driver:
                 raise SystemExit("eco_patch: port %s is not in the placed netlist" % pin)
-            # New logic reads an input port behind its port buffer, as
-            # every other cell of the block does.
+            # New logic reads an input port where the block's own logic
+            # does, behind the port buffer and any hold buffers that
+            # follow it alone, so that it shares their delay.
             result = pin
-            loads = self.placed.loads[pin]
-            if len(loads) == 1:
+            for _ in range(64):
+                loads = self.placed.loads[result]
+                if len(loads) != 1:
+                    break
                 load, load_pin = loads[0]
                 master, pins = self.placed.insts[load]
                 cell = self.cells.get(master)
-                if cell is not None and cell.buffer:
-                    result = pins[list(cell.code)[0]]
+                if cell is None or not cell.buffer:
+                    break
+                result = pins[list(cell.code)[0]]
             self.mapped[net] = result
             return result
         master, pins = self.new.insts[inst]

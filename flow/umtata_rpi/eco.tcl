@@ -89,19 +89,19 @@ proc clock_port {net} {
   return $port
 }
 
-# Every start cell keeps its place and orientation; a step that moved
-# one stops before it writes its database.
+# Every start cell keeps its place, orientation and placement status;
+# a step that changed one stops before it writes its database.
 proc start_cells {results} {
   set block [ord::get_db_block]
   set cells {}
   set handle [open $results/eco_start_insts.txt]
   while {[gets $handle line] >= 0} {
-    lassign $line name x y orient
+    lassign $line name x y orient status
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "eco: start cell $name is gone"
     }
-    lappend cells [list $inst $x $y $orient]
+    lappend cells [list $inst $x $y $orient $status]
   }
   close $handle
   return $cells
@@ -110,9 +110,13 @@ proc start_cells {results} {
 proc check_start_cells {results} {
   set moved 0
   foreach cell [start_cells $results] {
-    lassign $cell inst x y orient
+    lassign $cell inst x y orient status
     if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
       puts "eco: start cell [$inst getName] moved"
+      incr moved
+    }
+    if {[$inst getPlacementStatus] ne $status} {
+      puts "eco: start cell [$inst getName] is [$inst getPlacementStatus], was $status"
       incr moved
     }
   }
@@ -169,7 +173,7 @@ if {$eco_step eq "patch"} {
   set handle [open $results/eco_start_insts.txt w]
   foreach inst $start_insts {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
-    puts $handle [list [$inst getName] {*}[$inst getLocation] [$inst getOrient]]
+    puts $handle [list [$inst getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
   }
   close $handle
   set handle [open $results/eco_start_nets.txt w]
@@ -668,10 +672,8 @@ if {$eco_step eq "shift"} {
   }
   repair_timing -hold -hold_margin 20
   detailed_placement
-  foreach inst $start_insts {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach cell [start_cells $results] {
+    [lindex $cell 0] setPlacementStatus [lindex $cell 4]
   }
   check_placement -verbose
   global_route -end_incremental
@@ -771,10 +773,8 @@ if {$eco_step eq "timing"} {
   repair_timing -setup -setup_margin 10
   repair_timing -hold -hold_margin 10
   detailed_placement
-  foreach inst $start_insts {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach cell [start_cells $results] {
+    [lindex $cell 0] setPlacementStatus [lindex $cell 4]
   }
   check_placement -verbose
 
