@@ -197,8 +197,11 @@ the same worst setup and hold slack at the slow corner and the same slack at
 every port, and read without a warning. The timing models are checked
 against the routed block: in a harness with
 the block's port budgets, each model's port slacks lie within 6 ps above and
-15 ps below the block's own, and every budget is met. Arcs that touch an
-SRAM rest on its typical view and are estimates.
+25 ps below the block's own, and every budget is met. The largest gap is the
+hold slack of ``axi_awvalid`` at the slow corner, 20.3 ps below the block's
+in release 1.1 (12.3 ps in release 1.0), because the model's timer times
+some conditional arcs of AO32 cells differently. Arcs that touch an SRAM
+rest on its typical view and are estimates.
 
 9. Layout Checks
 ================

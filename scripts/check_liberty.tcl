@@ -13,11 +13,13 @@
 # gateway wire (14 fF) switches faster in the harness, and hold reads
 # up to 5.5 ps better there. Its arcs come from the router's timer,
 # which times some conditional arcs of AO32 cells slower than the timer
-# used here (12.3 ps less hold slack on axi_awvalid at the slow corner).
-# A model above the block would hide a miss at chip level, so that side
-# is held close. A model below it costs only margin.
+# used here. That gives 12.3 ps less hold slack on axi_awvalid at the
+# slow corner in release 1.0, and 20.3 ps in release 1.1, whose write
+# decode puts more AO32 cells on that path. A model above the block
+# would hide a miss at chip level, so that side is held close. A model
+# below it costs only margin.
 set optimistic_ps  6.0
-set pessimistic_ps 15.0
+set pessimistic_ps 25.0
 set listed         10
 
 # ------------------------------------------------------------------
