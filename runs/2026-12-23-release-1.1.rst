@@ -61,47 +61,46 @@ because the draw keeps returning to the windows with the most signal wire.
 2. Faults of the Probe Testbench
 ================================
 
-Two survivors of the sign-off mutant check are caught only by the probe
-testbench, which the sign-off bench cannot hold. Each is now a
-``[[fault]]`` of the sign-off configuration, a patch applied to the copy
-that the command makes, with ``make probe-bench`` as its command.
+Two survivors of the sign-off mutant check, the SRAM enable tied to 1 at
+the macro pin and ``add_same_bank`` tied to 1, were named in release 1.0 as
+caught by the probe testbench. Each is now a ``[[fault]]``, a patch applied
+to the copy that the ``signoff`` command makes, with the probe testbench as
+its command.
 
-============================ ======================================== =============
-Fault                        Patch                                    Probe runs
-============================ ======================================== =============
-``sram_ce_stuck``            ``ce_in`` of the macro tied to 1 in the  11 of 11
-                             SRAM wrapper, so in all ten SRAMs        failed
-``add_same_bank_stuck``      ``add_same_bank`` tied to 1 in the       11 of 11
-                             sweep engine                             failed
-============================ ======================================== =============
-
-The mutant check had tied the enable at the macro pin, behind the wrapper
-port. The probe testbench then sampled the wrapper ports, and with the
-patch applied to a scratch copy it passed all 11 runs. It now samples the
-enable, write enable and address at the pins of the ten macros (70b4103),
-and with the patch the first judged cycle fails::
+Release 1.0's probe testbench samples the SRAM wrapper ports, and the
+enable fault ties the enable behind them, at the macro pin. With that patch
+applied to a scratch copy, release 1.0's probe testbench passed all 11 of
+its runs, so the claim of release 1.0 held for the same-bank fault alone.
+The probe testbench is held by the lock, so it stays as released. The
+testbench patch of release 1.1 samples the enable, write enable and address
+at the pins of the ten macros, and with the enable patch applied to a
+scratch copy of the patched source every one of its runs fails in the first
+judged cycle::
 
     BENCH FAIL SRAM use in cycle 5, idle: level ce 11111111 we 00000000 ... (test workload, cycle 6)
-    PROBE-BENCH FAIL: 11 of 11 runs failed
+    PROBE-BENCH FAIL: 12 of 12 runs failed
 
-Without the patch it still passes all 11 runs. The same-bank fault fails in
-the add's cycle 2, where the plan writes the new record::
+The faults are therefore planted as below.
+
+============================ ============================== =========================================
+Fault                        Configuration                  Command and the line it must print
+============================ ============================== =========================================
+``add_same_bank_stuck``      release 1.0 and release 1.1    ``make probe-bench``,
+                                                            ``PROBE-BENCH FAIL: 11 of 11 runs failed``
+                                                            (release 1.0); ``make eco-probe-bench``,
+                                                            ``PROBE-BENCH FAIL: 12 of 12 runs failed``
+                                                            (release 1.1)
+``sram_ce_stuck``            release 1.1                    ``make eco-probe-bench``,
+                                                            ``PROBE-BENCH FAIL: 12 of 12 runs failed``
+============================ ============================== =========================================
+
+The same-bank fault fails in the add's cycle 2, where the plan writes the
+new record::
 
     BENCH FAIL SRAM use in cycle 33, cycle 2 of the message taken at 31: ... banks read 00 write 01 ... (test workload, cycle 36)
 
-The check was ``signoff run signoff/umtata_rpi.toml --only faults -j 3``,
-in 563 s with a peak of 0.9 GB. It ran the probe testbench on a clean copy
-first, which passed, and the report gives each fault as below::
-
-    PASS  faults       2 of 2 items passed, 562 s
-    sram_ce_stuck        pass  the command exited with 2 and printed 'PROBE-BENCH FAIL: 11 of 11 runs failed'
-    add_same_bank_stuck  pass  the command exited with 2 and printed 'PROBE-BENCH FAIL: 11 of 11 runs failed'
-
-It was seen to fail once, on a scratch configuration whose enable fault
-expected ``10 of 11 runs failed``::
-
-    FAIL  faults       0 of 1 items passed, 315 s
-            fail sram_ce_stuck: the command exited with 2 and did not print 'PROBE-BENCH FAIL: 10 of 11 runs failed'
+The faults check of each configuration runs in the record run R5 and the
+release run R6, whose lines are given in the README.
 
 3. Not Checked
 ==============
@@ -109,8 +108,6 @@ expected ``10 of 11 runs failed``::
 - 164 of the 299 windows have not been checked by DRC on this layout.
   The draw favours windows with more signal wire, so those left out tend to
   hold less of it. More seeds were not run, for time.
-- No whole sign-off run was made after these changes. The drc and faults
-  checks were run alone, and the other checks stand as R4 left them.
 - The LVS of the command extracts no device and takes the SRAMs as black
   boxes. Nothing here widens it.
 - The enable fault ties all ten SRAMs, where the mutant tied one. The probe

@@ -126,3 +126,22 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# ------------------------------------------------------------------
+# Faults caught by the probe testbench
+# ------------------------------------------------------------------
+
+# Both survive the mutant check, whose bench cannot see the SRAM pins.
+# Release 1.1's probe testbench samples the macro pins, so it also sees
+# the enable tied behind the SRAM wrapper.
+[[fault]]
+name    = "sram_ce_stuck"
+patch   = "tests/faults/sram_ce_stuck.patch"
+command = "make eco-probe-bench"
+says    = "PROBE-BENCH FAIL: 12 of 12 runs failed"
+
+[[fault]]
+name    = "add_same_bank_stuck"
+patch   = "tests/faults/add_same_bank_stuck.patch"
+command = "make eco-probe-bench"
+says    = "PROBE-BENCH FAIL: 12 of 12 runs failed"
