@@ -225,7 +225,10 @@ table.
        every halt and the suspension at once. The specification allows each
        register old or 0, and the integration notes tell software to stop the
        gateway first where a suspension must hold across the reset.
-     - bench run ``test=resets`` with the model's either-value window
+     - bench run ``test=suspend`` (ten AXI4-Lite resets alone in random
+       traffic, judged by the model's either-value window, which is 16
+       cycles from the fall of ``rst_axi_n`` and so looser than the
+       specification)
    * - C8
      - Several facts of the change were stated twice, and the example used a
        depth of eight instead of ``D``.

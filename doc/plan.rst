@@ -661,6 +661,12 @@ fill, final  fill cells are placed again, and the database, netlist, SPEF and
              GDS are written by the flow's own final stages
 ============ ==================================================================
 
+The 19 new registers bring the scan flops to 11,614, in six chains of 1,452
+and two of 1,451, against 1,449 and 1,450 in release 1.0. Chain 7 still
+passes from the ``clk_core`` tree to the ``clk_axi`` tree once, through its
+one lockup latch, and holds the ten new ``clk_axi`` registers in its
+``clk_axi`` segment.
+
 14.3 Results
 ------------
 
