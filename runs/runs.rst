@@ -229,3 +229,13 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - 8,323
      - release 1.1 ECO, section 5
+   * - X5
+     - ECO to GDS with the start cells' own status restored and ports read
+       behind their hold buffers; own checks of the ECO database
+     - +0.015 (flow extraction)
+     - 0.000
+     - +0.017
+     - 0
+     - 0
+     - --
+     - release 1.1 ECO, section 5
