@@ -246,3 +246,9 @@ eco-paths: $(ECO_PATCH) $(ECO_START)/final.odb $(ECO_PNR)/final.odb
 	PATHS_RESULTS=$(ECO_PNR) PATHS_REPORT=$(ECO_PNR)/reports/eco_paths_after.rpt $(PATHS_CMD) \
 	    > $(ECO_LOGS)/eco_paths_after.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_paths_after.log; exit 1; }
 	@grep -h '^eco paths:' $(ECO_PNR)/reports/eco_paths_before.rpt $(ECO_PNR)/reports/eco_paths_after.rpt
+
+# The README's picture of release 1.1, scaled as the release 1.0 pictures
+.PHONY: eco-doc-picture
+
+eco-doc-picture: $(ECO_PNR)/final.png
+	convert $< -resize 900x -colors 256 doc/images/layout_1_1.png
