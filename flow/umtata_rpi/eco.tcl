@@ -20,7 +20,7 @@ set start       [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "bui
 file mkdir $eco_results/reports
 
 # ------------------------------------------------------------------
-# Helpers
+# Lookups and checks
 # ------------------------------------------------------------------
 
 # Names in the patch are the netlist's, with no escapes. The database
