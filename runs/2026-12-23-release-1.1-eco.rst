@@ -223,17 +223,19 @@ endpoints with the least setup slack are below.
 ==================================== ============ ============
 Endpoint                             Setup, 1.0   Setup, 1.1
 ==================================== ============ ============
-``u_engine.remaining[15]`` D         +0.089 ns    +0.011 ns
-``u_engine.remaining[14]`` D         +0.113 ns    +0.020 ns
-``u_engine.remaining[13]`` D         --           +0.021 ns
-all 204 endpoints, worst setup       +0.089 ns    +0.011 ns
-all 204 endpoints, worst hold        +0.028 ns    +0.029 ns
+``u_engine.remaining[15]`` D         +0.089 ns    +0.015 ns
+``u_engine.remaining[13]`` D         --           +0.024 ns
+all 204 endpoints, worst setup       +0.089 ns    +0.015 ns
+all 204 endpoints, worst hold        +0.028 ns    +0.030 ns
 ==================================== ============ ============
 
-The fill decision lost about 80 ps to the provider compare, as the review
-finding C9 foresaw for a compare that does not join the decision early. The
-path still passes at sign-off by 23 ps with the derates of the signoff
-command.
+The figures are those of X5. In X4 the worst touched endpoint had
++0.011 ns.
+
+The fill decision lost about 75 ps to the provider compare, as the review
+finding C9 foresaw for a compare that does not join the decision early. In
+the record run R5 the block's worst setup slack is +27 ps at sign-off, with
+the derates of the ``signoff`` command.
 
 7. Not Checked
 ==============
@@ -244,3 +246,43 @@ command.
 * The patch is proved only where it reuses placed nets and where endpoints
   are equal. The whole final netlist is proved by the equiv and rtl checks
   of the sign-off run, with ``scan_en`` at 0.
+
+8. Record Run R5
+================
+
+R5 was ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 245b2ac,
+in 100 minutes, while CI and two DRC runs shared the machine. It rebuilt
+release 1.0 from its RTL, then the ECO of release 1.1 on that database,
+and ran both sign-off configurations and every own check of both
+databases. The clone lay outside the checkout's folder, so the lock check
+had no lock to compare and stood not applicable in both runs::
+
+    SIGNOFF PASS umtata_rpi: 29 passed; not applicable: lock, frozen, antenna, levels, record
+    SIGNOFF PASS umtata_rpi_suspend: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 460 s
+    eco-abstract: PASS, build/eco/handoff/umtata_rpi.lef equals build/handoff/umtata_rpi.lef, 375 pins, 4419 lines
+    eco-checks: PASS, 8 checks on build/eco/pnr
+
+Its figures of release 1.1 are setup +26.7 ps at SS, hold +15.9 ps at FF,
+power 50.1 mW, static drop 1.69%, clock skew 56 ps, 600 cells added and
+1,375 nets rerouted. Release 1.0's figures repeated those already in the
+record file, so only release 1.1's rows were added to it.
+
+9. Sampled DRC of the ECO Database
+==================================
+
+The DRC of R5 checked the 60 windows of seed 0 on the ECO database. Seeds 1
+and 2 were run alone on the database of X5, which has the inputs of R5's,
+each on one core. No marker lay outside the stock rules.
+
+===== ======= =========== ============ ================= ========
+Seed  Windows New windows Markers,     Markers, stock    Time
+                          other rules  rules
+===== ======= =========== ============ ================= ========
+0     60      60          0            41,024 in 15      R5
+1     60      36          0            40,464 in 13      2,419 s
+2     60      25          0            40,079 in 14      2,368 s
+===== ======= =========== ============ ================= ========
+
+Together the three draws checked 121 of the 299 windows.

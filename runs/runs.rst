@@ -239,3 +239,14 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - --
      - release 1.1 ECO, section 5
+   * - R5
+     - record run, ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+       245b2ac: SIGNOFF PASS for release 1.0 and release 1.1, every own
+       check passed
+     - +0.062 / +0.027
+     - 0.000
+     - +0.016 / +0.016
+     - 0
+     - 0
+     - 8,257 / 8,323
+     - release 1.1 ECO, section 8

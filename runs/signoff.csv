@@ -18,3 +18,24 @@ umtata_rpi,setup_slack_ns,0.061877
 umtata_rpi,synth_cells,46626
 umtata_rpi,timed_endpoints,48768
 umtata_rpi,wire_length_um,385986
+umtata_rpi_suspend,bench_add_interval_cycles,4
+umtata_rpi_suspend,bench_cycles,43035
+umtata_rpi_suspend,bench_retail_interval_cycles,20
+umtata_rpi_suspend,bench_retail_latency_max_cycles,14
+umtata_rpi_suspend,bench_retail_latency_min_cycles,14
+umtata_rpi_suspend,bench_suspend_add_interval_cycles,4
+umtata_rpi_suspend,bench_suspend_retail_interval_cycles,20
+umtata_rpi_suspend,cell_area_um2,8323.34
+umtata_rpi_suspend,core_area_um2,26538.9
+umtata_rpi_suspend,die_area_um2,27824.9
+umtata_rpi_suspend,excepted_endpoints,24
+umtata_rpi_suspend,exceptions,6
+umtata_rpi_suspend,hold_slack_ns,0.015915
+umtata_rpi_suspend,max_delays_ns,1.111
+umtata_rpi_suspend,period_ns,1.111
+umtata_rpi_suspend,power_mw,50.0711
+umtata_rpi_suspend,retail_latency_spread_cycles,0
+umtata_rpi_suspend,setup_slack_ns,0.026743
+umtata_rpi_suspend,synth_cells,46707
+umtata_rpi_suspend,timed_endpoints,48844
+umtata_rpi_suspend,wire_length_um,399767
