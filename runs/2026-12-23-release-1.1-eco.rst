@@ -286,3 +286,19 @@ Seed  Windows New windows Markers,     Markers, stock    Time
 ===== ======= =========== ============ ================= ========
 
 Together the three draws checked 121 of the 299 windows.
+
+10. Release Run R6
+==================
+
+R6 was ``make signoff`` in a clean clone of 27f456c beside the project's
+checkout, so the lock and the figures recorded from R5 were compared for
+both configurations::
+
+    SIGNOFF PASS umtata_rpi: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS umtata_rpi_suspend: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every own check of both databases passed, the hand-off of release 1.1
+included, in 98 minutes on 8 threads::
+
+    eco-abstract: PASS, build/eco/handoff/umtata_rpi.lef equals build/handoff/umtata_rpi.lef, 375 pins, 4419 lines
+    eco-checks: PASS, 8 checks on build/eco/pnr

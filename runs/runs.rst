@@ -250,3 +250,14 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - 8,257 / 8,323
      - release 1.1 ECO, section 8
+   * - R6
+     - release run, ``make signoff`` in a clean clone of 27f456c beside the
+       checkout: SIGNOFF PASS for release 1.0 and release 1.1 with lock and
+       record compared, every own check of both databases passed
+     - +0.062 / +0.027
+     - 0.000
+     - +0.016 / +0.016
+     - 0
+     - 0
+     - 8,257 / 8,323
+     - release 1.1 ECO, section 10

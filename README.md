@@ -4,31 +4,123 @@ Umtata-RPI is the retail price-improvement matching slice of an equities
 exchange matching ASIC. It keeps the hidden liquidity of 128 symbols, both
 sides, at eight sub-penny improvement levels, and sweeps each retail order
 against it in price and time priority, honouring each provider's minimum
-execution size, with a fixed latency of 14 cycles. It is one flat block,
-`umtata_rpi`, in ASAP7 at 900 MHz, with 46,600 synthesized standard cells
-(53,400 placed with scan, clock trees, repair and port buffers, 57,200 with
-taps and end caps) and ten 256x64 SRAM macros.
+execution size, with a fixed latency of 14 cycles. Since release 1.1 the
+exchange can suspend one liquidity provider at a time: the provider's adds
+are rejected and retail orders skip its resting orders, which stay in the
+book. It is one flat block, `umtata_rpi`, in ASAP7 at 900 MHz, with 46,700
+synthesized standard cells (54,000 placed with scan, clock trees, repair
+and port buffers, 57,800 with taps and end caps) and ten 256x64 SRAM
+macros.
 
-![Routed layout](doc/images/layout.png)
+![Routed layout of release 1.1](doc/images/layout_1_1.png)
 
-The picture is the routed block of the release run R4 (`runs/runs.rst`),
-drawn by `scripts/layout_picture.tcl` and scaled down by
-`make doc-pictures`. The pool's flop arrays stand west of the two macro
+The picture is the routed block of release 1.1 from the record run R5
+(Umtata-RPI Runs), drawn by `scripts/layout_picture.tcl` and scaled down by
+`make eco-doc-picture`. The pool's flop arrays stand west of the two macro
 rows, the walk logic in the band between the rows, and the output queues
-and the AXI4-Lite block east.
+and the AXI4-Lite block east. Release 1.1 is a functional ECO on the routed
+layout of release 1.0, so the picture differs from release 1.0's only in
+the few hundred cells of the change.
+
+## Release 1.1
+
+Release 1.1 is commit 27f456c. It adds the SUSPEND register at 0x040, with
+PROVIDER in bits [7:0] and ENABLE in bit 8, and the ID register gives
+revision 2 (Interface Specification, sections 6.9 and 7). The RTL,
+testbench and scripts of release 1.0 stay as released, and `make` still
+rebuilds release 1.0's database from them. The RTL and testbench change is
+a patch in `eco/`, which make applies to a copy under `build/eco/src`. The
+ECO, `flow/umtata_rpi/eco.tcl`, runs on the routed release 1.0 database
+(`make eco-layout`): it copies the changed logic cone by cone from the
+patched netlist, places the new cells in free sites beside the logic they
+join, puts the new registers on the nearest leaf clock nets, cuts the scan
+chains again within one flop, repairs only the touched paths, and routes
+only the touched nets (Umtata-RPI Block Plan, section 14).
+
+The release 1.1 configuration `signoff/umtata_rpi_suspend.toml` includes
+the same limits as release 1.0, runs the patched testbench and model,
+proves the final netlist against the patched netlist and the patched RTL,
+and keeps the pins, pin order, outline and placement of release 1.0 in its
+frozen table. The release run R6 was `make signoff` in a clean clone of
+27f456c beside the project's own checkout, so the lock and the recorded
+figures of both releases were compared. The `signoff` command gave SIGNOFF
+PASS for release 1.0 and for release 1.1 (31 checks passed in each), every
+own check of both databases passed, and the hand-off of release 1.1 was
+built and checked from its ECO database, with a LEF abstract equal to
+release 1.0's. Release 1.1 is signed off, with the limits listed below.
+
+The table gives each target against the figure measured on release 1.1 in
+the record run R5, with release 1.0's figure of the same run beside it.
+
+| Target | Required | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Clock | 900 MHz at SS, 0.63 V, 100 C with OCV | setup +62 ps (SS), hold +16 ps (FF) | setup +27 ps (SS), hold +16 ps (FF) |
+| Port budgets | gw 500, tr 445, md 555, axi 1,100 ps | held by sign-off | held by sign-off |
+| Retail throughput | one order every 20 cycles | 20 cycles | 20 cycles, also with a provider suspended |
+| Add and cancel throughput | one every 4 cycles | 4 cycles | 4 cycles, also with a provider suspended |
+| Retail latency | equal for every order, at most 14 | 14 in every run | 14 in every run |
+| SLVT share | at most 32% of cells | 0% | 0% |
+| Static IR drop | 2% per rail, 1.5 mW per SRAM | 1.68% (estimate) | 1.69% (estimate) |
+| Rule report | trunks on M6 and M7, reserved tracks free, padding | pass | pass |
+| DRC and LVS | no error beyond a stock block's | pass (sampled DRC, see below) | pass (sampled DRC, see below) |
+| Scan | eight chains within one flop, one lockup latch | 1,449 to 1,450 flops | 1,451 to 1,452 flops |
+| Pins and outline | frozen for the ECO | 222.1 x 125.3 um | same; LEF abstract equal to release 1.0's |
+
+The ECO's own figures are below, from the frozen check and the reports of
+the same run.
+
+| ECO figure | Value |
+|---|---|
+| cells of the patch | 505 logic cells and 19 registers (10 `clk_axi`, 9 `clk_core`) |
+| cells added in all | 600 (goal at most 629), 0 removed, 0 moved, 0 resized |
+| nets rerouted | 1,375 |
+| fill cells given way | 2,149 of 342,039 |
+| setup slack, before and after | +62 ps, +27 ps at SS; on the 204 touched endpoints +89 ps, +15 ps (flow timer, run X5) |
+| hold slack, before and after | +16 ps, +16 ps at FF; on the touched endpoints +28 ps, +30 ps (flow timer, run X5) |
+| power | 50.0 mW, 50.1 mW (TT workload, estimate) |
+
+The fill decision of the sweep lost about 75 ps to the provider compare and
+is the block's worst path in release 1.1. Power, static drop and the paths
+through an SRAM rest on the typical-only SRAM view and are estimates. Both
+probe testbench faults are planted in release 1.1's configuration and its
+faults check shows the patched probe testbench catching both. Release
+1.0's probe testbench samples the SRAM wrapper ports and misses the SRAM
+enable tied at the macro pin, so release 1.0's configuration plants only
+the same-bank fault; release 1.0's claim that the probe testbench caught
+both survivors held for that fault alone (Run Record: Checks for Release
+1.1, section 2).
+
+What is not signed off, or rests on less than a full check, is listed
+below.
+
+- DRC is sampled: 121 of the 299 windows of release 1.1 over three seeds,
+  135 of release 1.0 over four, with no marker outside the rules that stock
+  blocks break too. LVS extracts no device and takes the SRAMs as black
+  boxes. The chip must run both in full on the merged GDS.
+- The testbench model accepts either SUSPEND value for 16 cycles after
+  ``rst_axi_n`` falls, which is looser than the specification's window, and
+  no directed test writes SUSPEND and CTRL back to back at every offset
+  (review finding C3). The edges on each side of the write window are
+  counted for adds only.
+- The timing models of the hand-off may lie up to 25 ps below the block's
+  own port slack (20.3 ps on ``axi_awvalid`` hold at the slow corner);
+  release 1.0 held them to 15 ps.
 
 ## Release 1.0
 
 Release 1.0 is commit b7eb482. Each release is named by its commit, and the
 repository holds no release tags. The commits after b7eb482 change no RTL,
-constraint or layout script of the block. The release run R4 was
+constraint or layout script of release 1.0. They add release 1.1 beside
+it, let the own checks read release 1.1's database, and allow the timing
+model check 25 ps of pessimism where it allowed 15. The release run R4 was
 `make signoff SIGNOFF_ARGS=--release` in a clean clone of b7eb482 beside the
-project's own checkout, so the lock and the recorded figures were compared. The `signoff` command gave SIGNOFF PASS in
-both modes at every corner, every own check passed (the rule report
-included), and `make handoff` built and checked every view from the routed
-database of that run. The block is signed off. `signoff/pending` holds no
-open item. Figures that rest on the typical-only SRAM view (power, static
-drop, and the timing of paths through an SRAM) are estimates.
+project's own checkout, so the lock and the recorded figures were compared.
+The `signoff` command gave SIGNOFF PASS in both modes at every corner, every
+own check passed (the rule report included), and `make handoff` built and
+checked every view from the routed database of that run. The block is
+signed off. `signoff/pending` holds no open item. Figures that rest on the
+typical-only SRAM view (power, static drop, and the timing of paths through
+an SRAM) are estimates.
 
 ## Targets and results
 
@@ -62,19 +154,21 @@ SRAMs (estimate). Coverage is 100% of lines and 99.7% of branches, and the
 sign-off mutant check catches 28 of 30 and 18 of 20 mutants. Two of its
 survivors are caught by the probe testbench, which the sign-off bench
 cannot hold, and two change no behaviour that the specification defines
-(`runs/2026-12-23-closure.rst`, section 9).
+(Run Record: Closure, section 9). The probe testbench of release 1.0 catches
+only the same-bank survivor, which its configuration now plants as a fault.
 
 The DRC and LVS of the `signoff` command cover less than a foundry sign-off.
 DRC runs the flow's KLayout deck on 60 of the die's 299 windows of about
 10 um in each run, and counts without judging the markers in the rules that
 stock blocks break too (40,391 markers in 14 rules in R4). Three more draws
 on the same layout (runs D1 to D3) also found no marker outside those rules,
-and with R4's draw they cover 135 of the 299 windows
-(`runs/2026-12-23-release-1.1.rst`, section 1). LVS traces the GDS's metal
+and with R4's draw they cover 135 of the 299 windows (Run Record: Checks for
+Release 1.1, section 1). LVS traces the GDS's metal
 and vias to the pins of every cell and holds each cell to its library's
 layout, but extracts no device, and it takes the ten SRAMs as black boxes
 whose pins alone are compared. The chip must run full DRC and LVS on the
-merged GDS (`doc/integration.rst`, section 9).
+merged GDS (Umtata-RPI Integration Notes, section 9). The release 1.1
+database was checked on the draw of seed 0 alone.
 
 ## Use
 
@@ -83,10 +177,12 @@ The test command is
     bash .ci/run
 
 It runs the testbench with coverage and mutants through `signoff`, runs the
-probe testbench, synthesizes and places the full design, proves the placed
-netlist equal to the RTL, runs the early sign-off on the placed layout, and
-runs the project's own floorplan, reset, scan and SLVT checks. It took 10
-minutes on a clean clone with 8 threads.
+probe testbench, does the same for the patched copy of release 1.1,
+synthesizes and places the full design, proves the placed netlist equal to
+the RTL, runs the early sign-off on the placed layout, and runs the
+project's own floorplan, reset, scan and SLVT checks. On a clean clone of
+245b2ac it passed all 13 steps in 36 minutes, pinned to
+three cores while a sign-off run shared the machine.
 
 The main make targets are below.
 
@@ -96,12 +192,16 @@ The main make targets are below.
 | `make place` | floorplan, scan and placement in `build/pnr/` |
 | `make layout` | clock trees, routing, fill and GDS in `build/pnr/` |
 | `make equiv EQUIV_NETLIST=F` | equivalence of a netlist with the RTL |
-| `make signoff` | the whole layout, the hand-off, the sign-off run and the own checks |
+| `make signoff` | the whole layout, the hand-off, the sign-off run and the own checks of release 1.0, then the same for release 1.1 |
 | `make handoff` | GDS, netlists, SPEF, SDC, LEF abstract, Liberty, rule and clock reports in `build/handoff/`, with the view checks |
 | `make views-update` | the hand-off, then its LEF and Liberty copied to `views/` |
 | `make check-floorplan`, `make rule-report`, `make clock-report`, `make cell-breakdown` | own layout checks |
 | `make probe-bench`, `make reset-sim`, `make scan-sim`, `make slvt-share` | own simulation and netlist checks |
 | `make doc-pictures` | the pictures of the documents from the layout |
+| `make eco-source` | the patched copy of the RTL, testbench and SRAM model in `build/eco/src/` |
+| `make eco-layout` | the patched synthesis, the patch and the ECO on the routed release 1.0 database, to GDS in `build/eco/pnr/` |
+| `make eco-checks` | the own checks and the hand-off of release 1.1 on the ECO database |
+| `make eco-paths` | slack of the ECO's touched endpoints before and after |
 
 ## Tools
 
@@ -117,5 +217,6 @@ taken from `$FLOW_HOME/platforms/asap7`; a run-time copy of its LEF goes to
 - `doc/plan.rst`: the block plan with its floorplan, clocking and budgets.
 - `doc/integration.rst`: what the chip must give and keep.
 - `doc/design_review.rst`: review findings and their cover.
+- `eco/`: the RTL and testbench change of release 1.1, as patches on the released files.
 - `views/`: the committed LEF abstract and timing models.
 - `runs/`: the table of runs and a record of each.
