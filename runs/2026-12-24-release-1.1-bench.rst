@@ -21,6 +21,8 @@ RTL's, in commit 72c347f, and 2dc156a dropped an unused counter from it and
 set the faults of the release 1.1 configuration to the 13 probe testbench
 runs that the longer run list gives. No RTL changed. The ECO layout of release 1.1 is
 the same, since ``eco/rtl.patch`` and every layout script are unchanged.
+In 832b7ec each test of the patched testbench starts in a process of its
+own, which shortens its compile and changes no printed line (section 5).
 
 2. New Checks
 =============
@@ -126,6 +128,12 @@ The unchanged testbench of 9ea71b8 was also run on the mutated netlist of
 B1 (section 4) and missed the same two mutants, ``rresp`` and ``step[1]``,
 in all 11 of its runs.
 
+Every fault was run again on the testbench of 832b7ec, one process per
+test, with the 12 bench runs built and run outside the ``signoff``
+command as before. Each fault failed the same runs with the same first
+failing lines as in the table, ``suspend_one_cycle_late`` passed all 12
+runs, and the unpatched copy passed all 12.
+
 4. Function Checks
 ==================
 
@@ -134,15 +142,15 @@ lock,design,bench,coverage,mutants -j 4`` on 72c347f in the checkout. The
 same checks ran in each CI run, on 9ea71b8 in C0 and on 72c347f in C2
 (section 5). The table gives the figures before and after.
 
-=============================== ===================== ===================== =====================
-Figure                          9ea71b8 (C0)          72c347f (B1)          72c347f (C2)
-=============================== ===================== ===================== =====================
-bench runs                      11, all pass          12, all pass          12, all pass
-line coverage                   100% (510 of 510)     100% (510 of 510)     100% (510 of 510)
-branch coverage                 99.7% (315 of 316)    99.7% (315 of 316)    99.7% (315 of 316)
-mutants, all                    29 of 30              28 of 30              28 of 30
-mutants, control                18 of 20              18 of 20              18 of 20
-=============================== ===================== ===================== =====================
+=================== ================== ================== ================== ==================
+Figure              9ea71b8 (C0)       72c347f (B1)       72c347f (C2)       832b7ec (C4)
+=================== ================== ================== ================== ==================
+bench runs          11, all pass       12, all pass       12, all pass       12, all pass
+line coverage       100% (510 of 510)  100% (510 of 510)  100% (510 of 510)  100% (510 of 510)
+branch coverage     99.7% (315 of 316) 99.7% (315 of 316) 99.7% (315 of 316) 99.7% (315 of 316)
+mutants, all        29 of 30           28 of 30           28 of 30           29 of 30
+mutants, control    18 of 20           18 of 20           18 of 20           18 of 20
+=================== ================== ================== ================== ==================
 
 C0 and C2 ran in clean clones with the sources at the same paths and the
 same RTL, yet the mutant draw changed with the testbench change from the
@@ -153,7 +161,13 @@ Closure of the Clock Trunk Rule, section 9): the SRAM enable tied at the
 macro pin and ``add_same_bank`` stuck at 1, both caught by the probe
 testbench, and the reset value of ``rresp`` and an idle step bit of the
 engine, neither observable at the ports in any defined cycle. No new
-survivor appeared. The branch left uncovered is the same ``else`` of
+survivor appeared. The testbench of 832b7ec drew another set again in C4,
+from the 30th mutant on, and its three survivors (the SRAM enable, the
+idle step bit and ``add_same_bank``) are again among those four. The
+same checks on 832b7ec in the checkout (B2), where the patched copy is
+read under another path, gave B1's figures, 28 of 30 and 18 of 20, with
+the same four survivors. The draw thus also follows the path of the
+sources, and each rate stands for its own set. The branch left uncovered is the same ``else`` of
 ``order_pool.v``. ``make eco-probe-bench`` passed its 13 runs (12 bench
 runs and the wraps run) in every CI run.
 
@@ -172,6 +186,7 @@ C0    9ea71b8   nothing else running, steps in sequence   13 passed   35 min 3 s
 C1    37178b0   shared with a release run and bench runs  13 passed   19 min 16 s
 C2    72c347f   shared with the ECO steps of R8           13 passed   22 min 36 s
 C3    2dc156a   nothing else running                      13 passed   27 min 55 s
+C4    832b7ec   nothing else running                      13 passed   14 min 11 s
 ===== ========= ========================================= =========== ===========
 
 In C0 the function checks of release 1.1 took 833 s and those of release
@@ -184,8 +199,38 @@ release 1.1, whose testbench grew by the new tests: in C2 its compile took
 ECO layout and the ECO sign-off of R8 ran beside it. On the idle machine
 of C3 that lane took 1,674 s, longer than in C2, and the release 1.0
 function checks 913 s against 537 s in sequence, so the lanes slow one
-another. CI stays over the 20 minutes aimed at, and what would shorten it
-further was not tried.
+another.
+
+The logs of C3 showed where the release 1.1 lane spent its time. The
+testbench compile ran from 09:01 to 09:13, and the 12 runs then took 12 s.
+The mutant check compiled the testbench again, with the mutated RTL, from
+09:12 to 09:24. One C++ file of the compiled testbench held 111,000 lines
+in a single function: the process that chose the test by its name and
+called it, with every task inlined into it. The simulator splits large
+functions, but not one that waits on a clock. Compiled with the
+command of the ``signoff`` bench check and four jobs, beside one release
+run, the testbench took 552 s.
+
+In 832b7ec the patched testbench starts each test in a process of its
+own, which waits until the run's settings are read and runs the test only
+if the name matches. Each test then compiles as a separate function, and
+the same compile took 84 s. The 12 runs printed the same lines as before, apart
+from the source line of the ``$finish``. The testbench of release 1.0 is
+held by the lock, so its compile is unchanged.
+
+=============================== ============= =============
+Step                            C3 (2dc156a)  C4 (832b7ec)
+=============================== ============= =============
+function checks, release 1.1    1,674 s       522 s
+function checks, release 1.0    913 s         850 s
+probe testbench, release 1.0    328 s         277 s
+probe testbench, release 1.1    695 s         205 s
+early sign-off                  283 s         259 s
+whole run                       27 min 55 s   14 min 11 s
+=============================== ============= =============
+
+The release 1.0 function checks are now the longest lane, and C4 ended
+within the 20 minutes aimed at.
 
 6. Layout Picture
 =================

@@ -324,3 +324,24 @@ macros. A dash marks a figure that the stage does not give.
      - --
      - --
      - release 1.1 testbench, section 5
+   * - B2
+     - function checks of release 1.1 on 832b7ec in the checkout, each
+       test of the testbench in a process of its own: 12 runs pass, 28 of
+       30 and 18 of 20 mutants, release 1.0's four survivors
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release 1.1 testbench, section 4
+   * - C4
+     - CI, ``.ci/run`` in four lanes in a clean clone of 832b7ec with an
+       empty HOME on an otherwise idle machine: 13 passed in 14 min 11 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release 1.1 testbench, section 5

@@ -216,12 +216,11 @@ probe testbench, does the same for the patched copy of release 1.1,
 synthesizes and places the full design, proves the placed netlist equal to
 the RTL, runs the early sign-off on the placed layout, and runs the
 project's own floorplan, reset, scan and SLVT checks, in four lanes side
-by side. From a clean clone of 2dc156a with an empty HOME, on a machine
-with nothing else running, it passed all 13 steps in 27 minutes 55 seconds
-(run C3). That is over the 20 minutes aimed at: the longest lane is the
-function checks of release 1.1, 28 minutes, whose testbench compile and
-mutant check run on one core each and slow down beside the other lanes
-(Run Record: Release 1.1 Testbench and CI Time, section 5).
+by side. From a clean clone of 832b7ec with an empty HOME, on a machine
+with nothing else running, it passed all 13 steps in 14 minutes 11 seconds
+(run C4). The longest lane is the function checks of release 1.0, 850 s,
+most of it in the two compiles of its testbench (Run Record: Release 1.1
+Testbench and CI Time, section 5).
 
 The main make targets are below.
 
