@@ -242,8 +242,8 @@ outlines each macro, named as in the plan's macro table, and each region
 of the floorplan DEF, since the regions end before the clock tree is
 built.
 
-7. Runs R7, R8 and F9
-=====================
+7. Runs R7 to R10 and F9
+========================
 
 R7 was ``make signoff`` in a clean clone of 9ea71b8 beside the checkout, on
 a machine that had been replaced since R6. Release 1.0 gave SIGNOFF PASS
@@ -270,8 +270,40 @@ corrects the line. F9 was ``signoff run signoff/umtata_rpi_suspend.toml
 
     PASS  faults       2 of 2 items passed, 1130 s
 
-A whole ``make signoff`` of 2dc156a or later, with both configurations
-compared against the lock and the record, has not been run.
+R9 was ``make signoff`` in a clean clone of dfc85f7. It was stopped after
+44 minutes, in the sign-off of release 1.0 with 12 checks passed, when
+832b7ec changed the testbench of release 1.1, so that the whole run would
+be made on that commit.
+
+R10 was ``make signoff`` in a clean clone of 832b7ec beside the checkout,
+with an empty HOME, in 2 h 10 min. The fault runs of section 3 ran beside
+its first 20 minutes.
+It rebuilt both layouts, the hand-off of each release and the ECO, and
+compared the lock and the recorded figures of both configurations::
+
+    SIGNOFF PASS umtata_rpi: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS umtata_rpi_suspend: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  faults       2 of 2 items passed, 123 s
+    PASS  record       23 of 23 items passed, 0 s
+
+Every own check of both databases passed: the rule report, the floorplan
+check, the reset and scan simulations, the SLVT share, and the LEF,
+Liberty and SDC checks of both hand-offs. The record check held the
+figures of both releases to those recorded in ``runs/signoff.csv``.
+
+========================= =============== ===============
+Figure (R10)              Release 1.0     Release 1.1
+========================= =============== ===============
+setup slack, SS           +0.062 ns       +0.027 ns
+hold slack, FF            +0.016 ns       +0.016 ns
+cell area                 8,256.6 um2     8,323.3 um2
+power, TT (estimate)      50.0 mW         50.1 mW
+retail latency            14 to 14        14 to 14
+========================= =============== ===============
+
+The faults check of release 1.1 took 123 s, against 1,130 s in F9, since
+each of its probe testbench builds now compiles in about a tenth of the
+time.
 
 8. Not Checked
 ==============

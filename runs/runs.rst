@@ -345,3 +345,25 @@ macros. A dash marks a figure that the stage does not give.
      - --
      - --
      - release 1.1 testbench, section 5
+   * - R9
+     - ``make signoff`` in a clean clone of dfc85f7: stopped after 12
+       passed checks of release 1.0, when the testbench of release 1.1
+       changed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release 1.1 testbench, section 7
+   * - R10
+     - ``make signoff`` in a clean clone of 832b7ec beside the checkout:
+       SIGNOFF PASS for release 1.0 and release 1.1 with lock and record
+       compared, every own check passed; figures of release 1.0 / 1.1
+     - +0.062 / +0.027
+     - 0.000
+     - +0.016 / +0.016
+     - 0
+     - 0
+     - 8,257 / 8,323
+     - release 1.1 testbench, section 7

@@ -61,22 +61,19 @@ the specification gives, for CTRL, HALT0 to HALT3 and SUSPEND. The new run
 back in both orders at every offset from 0 to 12 cycles, and
 ``test=suspend`` judges retail orders on both edges of a SUSPEND write.
 Each new check was seen to fail on a faulty copy, no check failed on the
-design, coverage is unchanged, and the mutant check (28 of 30 and 18 of
-20) keeps only release 1.0's four survivors (Run Record: Release 1.1
-Testbench and CI Time).
+design, coverage is unchanged, and the mutant check (28 or 29 of 30,
+with the draw, and 18 of 20) leaves no survivor that release 1.0 did not
+have (Run Record: Release 1.1 Testbench and CI Time).
 
-The release run of these commits is not complete. R8, `make signoff` in a
-clean clone of 72c347f beside the checkout, gave SIGNOFF PASS for release
-1.0 with the lock and the record compared. Of release 1.1's checks, 24 had
-passed (frozen, equivalence, slack, DRC, LVS, drop, bench, coverage and
-mutants among them) when it was stopped to free the machine for the CI
-timing, with the constraint, clock, goals, faults and record checks not yet
-run. Its faults check would have failed, because 72c347f still expected 12
-probe testbench runs where the run list had grown to 13. 2dc156a corrects
-that, and the faults check passed alone on it (run F9). `make signoff` of
-the current commit has still to be run from a clean clone, and until it
-passes, release 1.1 stays declared at 27f456c with the testbench of that
-commit.
+In 832b7ec each test of that testbench starts in a process of its own,
+which cut its compile from 552 s to 84 s and changed no printed line. The
+release run R10 was `make signoff` in a clean clone of 832b7ec beside the
+checkout, with the lock and the recorded figures of both configurations
+compared. The `signoff` command gave SIGNOFF PASS for release 1.0 and for
+release 1.1 (31 checks passed in each, the faults check of release 1.1
+included), and every own check of both databases and both hand-offs
+passed. Release 1.1 keeps its layout, RTL and figures of 27f456c, and its
+testbench is held at 832b7ec from here on.
 
 The table gives each target against the figure measured on release 1.1 in
 the record run R5, with release 1.0's figure of the same run beside it.
@@ -126,9 +123,6 @@ below.
   135 of release 1.0 over four, with no marker outside the rules that stock
   blocks break too. LVS extracts no device and takes the SRAMs as black
   boxes. The chip must run both in full on the merged GDS.
-- The whole release run of the tightened testbench (2dc156a or later) has
-  not been run. Release 1.0 passed in R8 and 24 checks of release 1.1
-  passed before R8 was stopped. The faults check passed alone (F9).
 - The testbench reaches each of the four retail edge cases of a SUSPEND
   write once in its run, writes HALT3 alone in the back-to-back pairs, and
   sees few messages taken inside an AXI4-Lite reset (10 and 4 in its two
