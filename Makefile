@@ -27,6 +27,9 @@ endif
 # The patched copy and the ECO of release 1.1
 include flow/eco.mk
 
+# The 1 GHz grade of release 1.1
+include flow/grade.mk
+
 # ================================================================
 # Stages
 # ================================================================
@@ -69,20 +72,33 @@ early: $(EARLY_INPUT)
 # The hand-off stops while the rule report fails, and the sign-off run
 # and the project's own checks run whatever the verdict. Release 1.1
 # follows on the same routed database: the ECO, its sign-off run and its
-# own checks. Any failure fails the target.
+# own checks. The 1 GHz grade is laid out beside release 1.0 on the
+# other cores, and its hand-off is built while release 1.0 is signed
+# off. Its sign-off run and own checks come last. Sign-off runs one
+# configuration at a time. Any failure fails the target.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS    = probe-bench reset-sim scan-sim slvt-share check-floorplan cell-breakdown $(HANDOFF_CHECKS)
+GRADE_CONFIG := signoff/$(TOP)_1ghz.toml
 
-signoff: layout
+signoff:
+	@mkdir -p $(GRADE_DIR)
 	@status=0; \
+	$(MAKE) --no-print-directory grade-layout > $(GRADE_DIR)/layout.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory layout || { echo "signoff: layout failed"; status=1; }; \
+	wait $$grade || { tail -n 20 $(GRADE_DIR)/layout.log; echo "signoff: grade-layout failed"; status=1; }; \
+	[ $$status -eq 0 ] || exit 1; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff failed"; status=1; }; \
+	$(MAKE) --no-print-directory grade-handoff > $(GRADE_DIR)/handoff.log 2>&1 & grade=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	wait $$grade || { tail -n 20 $(GRADE_DIR)/handoff.log; echo "signoff: grade-handoff failed"; status=1; }; \
 	$(MAKE) --no-print-directory eco-layout || { echo "signoff: eco-layout failed"; status=1; }; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || { echo "signoff: grade-checks failed"; status=1; }; \
 	exit $$status
 
 # ================================================================
@@ -90,4 +106,4 @@ signoff: layout
 # ================================================================
 
 clean:
-	rm -rf build/synth build/equiv build/pnr build/kit build/signoff
+	rm -rf build/synth build/equiv build/pnr build/kit build/signoff build/1ghz

@@ -9,8 +9,14 @@
 # Clocks
 # ================================================================
 
+# A speed grade sets its own periods in the environment. Without
+# them the constraints are those of the 900 MHz releases.
 set core_period 1111
 set axi_period  2222
+if {[info exists ::env(CLK_CORE_PERIOD_PS)]} {
+    set core_period $::env(CLK_CORE_PERIOD_PS)
+    set axi_period  $::env(CLK_AXI_PERIOD_PS)
+}
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 

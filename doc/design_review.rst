@@ -13,7 +13,8 @@ Umtata-RPI Design Review
 The plan was reviewed twice, each time against the requirements and the plan
 alone. The provider suspension of release 1.1 was reviewed once more, against
 the requirements, the specification with the change and the plan, by a
-reviewer with no part in the change. Each finding below was shown by a concrete case. The table gives the
+reviewer with no part in the change, and the 1 GHz speed grade of release
+2.0 once, against the requirements and the plan's section on the grade. Each finding below was shown by a concrete case. The table gives the
 case, its severity, the fix now in the specification, and the test or run that
 covers it. Runs are named as in the run table.
 
@@ -274,3 +275,69 @@ table.
      - CI runs lock, design, bench, coverage and mutants on the ECO
        configuration, as on release 1.0.
      - CI's function step on the ECO configuration
+
+4. Release 2.0 Findings
+=======================
+
+The 1 GHz speed grade was reviewed against the requirements and the plan's
+section on the grade. The review did not check the slack of single port paths
+or of the SUSPEND and HALTn crossings at 1,000 ps, area growth against the
+floorplan check's utilization window, or the SRAM's own timing at the slow
+corner. Those are covered by the grade's sign-off run and floorplan check.
+Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - The port budgets count from the mean clock arrival at the port
+       registers, and the chip's tree is balanced to release 1.0's 385 ps at
+       SS. LVT clock buffers give about 300 ps, so the gateway's 500 ps
+       shrinks to about 410 ps at the chip, and the ``tr_`` and ``md_``
+       outputs switch 45 ps early at FF against their minimum of 0.
+     - serious
+     - The mean insertion at the port registers stays within 10 ps of release
+       1.0's at SS. The grade keeps the tree's buffers, takes the LVT twin only
+       on as many trunk levels as bring ``clk_core`` nearest release 1.0's
+       figure, and ends the ``clk_axi`` delay chain at the buffer nearest
+       release 1.0's ``clk_axi`` figure. The insertion is given at SS, TT and
+       FF beside release 1.0's.
+     - ``make grade-insertion`` (clock reports of both releases at three
+       corners), in the grade's own checks
+   * - G2
+     - The abstract covers every used layer, so one SLVT cell adds SLVTN and
+       SLVTP obstructions. A check of equality with release 1.0's LEF then
+       fails, and one LEF cannot serve both releases.
+     - moderate
+     - Release 2.0 commits its own views under ``views/umtata_rpi_1ghz/``.
+       Pins, outline, metal obstructions and supply pins are compared equal to
+       release 1.0's, and any added implant layer is named by the check and in
+       the integration notes.
+     - ``make grade-abstract``, in the grade's own checks
+   * - G3
+     - The flow's drop analysis read 8.87 mV where sign-off read 14.5 mV on
+       release 1.0, so a gate at placement passes a failing grid. The drop
+       expected at 1 GHz is about 1.82%. A grid change on M8 or M9 would move
+       the supply pins.
+     - moderate
+     - The drop is judged by the sign-off power and IR checks on the first
+       routed layout of the grade. A grid change, if one were needed, stays on
+       M5 and below.
+     - ``power`` and ``ir`` of the grade's first routed sign-off run, in its
+       run record
+   * - G4
+     - Recording every configuration at once rewrites release 1.0's and 1.1's
+       rows, so a shared flow change that moved release 1.0's setup slack from
+       +62 to +30 ps would become the new record unseen.
+     - moderate
+     - Release 2.0 is recorded alone. Release 1.0's and 1.1's rows stay as
+       they are and their record checks must pass. The grade's settings stand
+       in files of their own, and a shared script changed for the grade is
+       shown to leave release 1.0's layout unchanged.
+     - ``record`` of release 1.0 and 1.1 in the release run of release 2.0

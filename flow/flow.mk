@@ -13,16 +13,17 @@ PNR_THREADS   ?= 8
 PNR_CPUS      ?= 0-7
 
 FLOW_DESIGN   ?= umtata_rpi
+FLOW_BLOCK    ?= $(FLOW_DESIGN)
 FLOW_NETLIST  ?= $(or $(SYNTH_NETLIST),build/synth/$(FLOW_DESIGN).v)
 FLOW_SDC      ?= constraints/$(FLOW_DESIGN).func.sdc
 FLOW_SCAN_SDC ?= constraints/$(FLOW_DESIGN).shift.sdc
 FLOW_RESULTS  ?= build/pnr
 FLOW_KIT      ?= build/kit
 
-export FLOW_DESIGN FLOW_NETLIST FLOW_SDC FLOW_SCAN_SDC FLOW_RESULTS FLOW_KIT
+export FLOW_DESIGN FLOW_BLOCK FLOW_NETLIST FLOW_SDC FLOW_SCAN_SDC FLOW_RESULTS FLOW_KIT
 export FLOW_THREADS = $(PNR_THREADS)
 
-BLOCK_DIR     := flow/$(FLOW_DESIGN)
+BLOCK_DIR     := flow/$(FLOW_BLOCK)
 LOG_DIR       := $(FLOW_RESULTS)/logs
 
 # One stage: its script runs pinned to PNR_CPUS, and its log, run time
@@ -40,10 +41,12 @@ endef
 # ==================================================================
 
 KIT_RULES     := $(FLOW_KIT)/rules.tcl
-SETUP_FILES   := $(BLOCK_DIR)/setup.tcl flow/lib/read_kit.tcl
+# A grade's block files build on the release's, so both are inputs.
+BLOCK_FILES    = $(sort $(BLOCK_DIR)/$(1) flow/$(FLOW_DESIGN)/$(1))
+SETUP_FILES   := $(call BLOCK_FILES,setup.tcl) flow/lib/read_kit.tcl
 STAGE_FILES   := $(SETUP_FILES) flow/lib/open_stage.tcl $(KIT_RULES) $(FLOW_SDC)
 
-$(KIT_RULES): flow/rules/kit_rules.tcl $(BLOCK_DIR)/setup.tcl
+$(KIT_RULES): flow/rules/kit_rules.tcl $(SETUP_FILES)
 	@mkdir -p $(FLOW_KIT)
 	taskset -c $(PNR_CPUS) $(PNR_CMD) flow/rules/kit_rules.tcl > $(FLOW_KIT)/kit_rules.log 2>&1 \
 	    || { tail -n 30 $(FLOW_KIT)/kit_rules.log; exit 1; }
@@ -61,7 +64,7 @@ FILL_OUT      := $(addprefix $(FLOW_RESULTS)/,4_3_fill.odb 4_3_fill.def)
 FINAL_OUT     := $(addprefix $(FLOW_RESULTS)/,final.odb final.def final.v final.spef)
 
 $(FLOORPLAN_OUT) &: $(FLOW_NETLIST) $(SETUP_FILES) $(KIT_RULES) $(FLOW_SDC) \
-    flow/lib/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl flow/lib/power_grid.tcl flow/lib/strap_positions.tcl
+    flow/lib/floorplan.tcl $(call BLOCK_FILES,floorplan.tcl) flow/lib/power_grid.tcl flow/lib/strap_positions.tcl
 	$(call run_stage,floorplan)
 
 $(FLOW_RESULTS)/2_1_scan.odb: $(FLOW_RESULTS)/1_floorplan.odb $(STAGE_FILES) flow/lib/scan_swap.tcl
@@ -83,7 +86,7 @@ $(PLACE_OUT) &: $(FLOW_RESULTS)/2_3_repair_design.odb $(STAGE_FILES) \
 TREE_FILES    := $(STAGE_FILES) flow/lib/open_tree_stage.tcl
 
 $(FLOW_RESULTS)/3_1_clock_tree.odb: $(FLOW_RESULTS)/2_place.odb $(STAGE_FILES) \
-    flow/lib/clock_tree.tcl $(BLOCK_DIR)/clock.tcl
+    flow/lib/clock_tree.tcl $(call BLOCK_FILES,clock.tcl)
 	$(call run_stage,clock_tree)
 
 $(FLOW_RESULTS)/3_2_clock_repair.odb: $(FLOW_RESULTS)/3_1_clock_tree.odb $(TREE_FILES) \

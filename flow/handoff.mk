@@ -43,7 +43,7 @@ HANDOFF_REPORTS     := $(HANDOFF_RULES) $(HANDOFF_DIR)/$(FLOW_DESIGN).clocks.rpt
 HANDOFF_CHECKED     := $(HANDOFF_WORK)/lef.checked \
                        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/liberty.$(corner).checked) \
                        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc.$(mode).checked)
-HANDOFF_SCRIPTS     := flow/$(FLOW_DESIGN)/setup.tcl
+HANDOFF_SCRIPTS     := $(SETUP_FILES)
 HANDOFF_OUTPUTS      = $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_CHECKED) $(HANDOFF_DIR)/SHA256SUMS
 
 # One session of the router's tool, pinned to HANDOFF_CPUS, with its
@@ -261,7 +261,7 @@ $(HANDOFF_WORK)/sdc.%.checked: $(HANDOFF_DIR)/sdc/$(FLOW_DESIGN).%.sdc $(HANDOFF
 	@touch $@
 
 $(HANDOFF_WORK)/lef.checked: $(HANDOFF_LEF) $(HANDOFF_STAMP) $(HANDOFF_SCRIPTS) scripts/check_lef.tcl \
-    $(BLOCK_DIR)/floorplan.tcl doc/interface.rst
+    $(call BLOCK_FILES,floorplan.tcl) doc/interface.rst
 	$(call check_lef,$<,$(HANDOFF_DEF),$(HANDOFF_WORK)/check_lef)
 	@touch $@
 

@@ -29,7 +29,7 @@ if {![info exists ::env(CHECK_DEF)] || ![file readable $::env(CHECK_DEF)]} {
 }
 set def  $::env(CHECK_DEF)
 set kit  [expr {[info exists ::env(FLOW_KIT)] ? $::env(FLOW_KIT) : "build/kit"}]
-source flow/[expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "umtata_rpi"}]/setup.tcl
+source flow/[expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "umtata_rpi"}]/setup.tcl
 set rules_file $kit/rules.tcl
 if {![file readable $rules_file]} {
   error "check_floorplan: no rules file $rules_file"

@@ -24,8 +24,8 @@ foreach name {CHECK_LEF CHECK_DEF CHECK_WORK} {
 set lef_file  $::env(CHECK_LEF)
 set def_file  $::env(CHECK_DEF)
 set work      $::env(CHECK_WORK)
-source flow/[expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "umtata_rpi"}]/setup.tcl
-set floorplan_file [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "flow/$design/floorplan.tcl"}]
+source flow/[expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "umtata_rpi"}]/setup.tcl
+set floorplan_file [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$block_dir/floorplan.tcl"}]
 set interface_file doc/interface.rst
 set rules_file     $kit/rules.tcl
 set tech_file      $kit/lef/[file tail $tech_lef]

@@ -31,7 +31,7 @@ foreach name {CHECK_STEP CHECK_CORNER CHECK_NETLIST CHECK_SPEF CHECK_SDC CHECK_L
     error "check_liberty: $name is not set"
   }
 }
-source flow/[expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "umtata_rpi"}]/setup.tcl
+source flow/[expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "umtata_rpi"}]/setup.tcl
 set step          $::env(CHECK_STEP)
 set corner        $::env(CHECK_CORNER)
 set work          $::env(CHECK_WORK)

@@ -13,7 +13,7 @@ foreach name {CHECK_NETLIST CHECK_SPEF CHECK_SDC CHECK_FIGURES} {
     error "check_sdc: $name is not set"
   }
 }
-source flow/[expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "umtata_rpi"}]/setup.tcl
+source flow/[expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "umtata_rpi"}]/setup.tcl
 foreach file [list $::env(CHECK_NETLIST) $::env(CHECK_SPEF) $::env(CHECK_SDC)] {
   if {![file readable $file]} {
     error "check_sdc: no readable $file"

@@ -12,7 +12,7 @@ if {![info exists ::env(CLOCK_INPUT)] || ![file readable $::env(CLOCK_INPUT)]} {
 }
 set input  $::env(CLOCK_INPUT)
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
-source flow/[expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "umtata_rpi"}]/setup.tcl
+source flow/[expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "umtata_rpi"}]/setup.tcl
 
 set corner_tags {slow _SS_ typical _TT_ fast _FF_}
 if {![dict exists $corner_tags $corner]} {

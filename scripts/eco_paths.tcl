@@ -3,7 +3,7 @@
 # Slack of the ECO's touched endpoints on one database
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set results        $::env(PATHS_RESULTS)
 set previous_stage final
 source flow/lib/open_tree_stage.tcl

@@ -7,7 +7,7 @@ if {![info exists ::env(PICTURE_DEF)] || ![file readable $::env(PICTURE_DEF)]} {
   error "layout_picture: no readable DEF in PICTURE_DEF"
 }
 set kit [expr {[info exists ::env(FLOW_KIT)] ? $::env(FLOW_KIT) : "build/kit"}]
-source flow/[expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "umtata_rpi"}]/setup.tcl
+source flow/[expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "umtata_rpi"}]/setup.tcl
 
 suppress_message ODB 227
 suppress_message ODB 394

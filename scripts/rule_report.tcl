@@ -24,7 +24,7 @@ if {![info exists ::env(RULE_INPUT)] || ![file readable $::env(RULE_INPUT)]} {
   error "rule_report: no readable layout in RULE_INPUT"
 }
 set input $::env(RULE_INPUT)
-source flow/[expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "umtata_rpi"}]/setup.tcl
+source flow/[expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "umtata_rpi"}]/setup.tcl
 set rules_file $kit/rules.tcl
 if {![file readable $rules_file]} {
   error "rule_report: no rules file $rules_file"

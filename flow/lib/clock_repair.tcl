@@ -3,7 +3,7 @@
 # Stage 3_2: setup and hold repair behind the tree
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set previous_stage 3_1_clock_tree
 source flow/lib/open_tree_stage.tcl
 estimate_parasitics -placement

@@ -3,7 +3,7 @@
 # Stage 3_1: clock trunk, leaf trees and SRAM clocks
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set stage_corners {slow fast}
 set previous_stage 2_place
 source flow/lib/open_stage.tcl
@@ -37,7 +37,7 @@ foreach region [$block getRegions] {
 # ------------------------------------------------------------------
 
 # The block's own file takes the SRAM clocks off and builds the trunk.
-source flow/$design/clock.tcl
+source $block_dir/clock.tcl
 
 # The trunk is kept as it stands, and the tree builder grows the leaf
 # clusters under its taps. Given the tap nets as its only roots, it
@@ -105,6 +105,53 @@ foreach entry $detached {
 set_dont_touch [get_cells $macro_clock_buffers]
 
 # ------------------------------------------------------------------
+# clk_core insertion held to a target
+# ------------------------------------------------------------------
+
+# A grade that takes another release's place in the chip keeps that
+# release's insertion delay, since the chip's tree is balanced to it.
+# The trunk levels take the faster twin of the trunk buffer one at a
+# time from the root down, for as long as each swap brings the mean
+# insertion of clk_core at the slow corner nearer the target.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ns [expr {[sta::unit_scale time] / 1e-9}]
+
+proc swap_trunk_master {names master} {
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch 1
+  }
+}
+
+if {[info exists clock_insertion_target_ps]} {
+  set fast_master [[ord::get_db] findMaster $trunk_fast_buffer]
+  set slow_master [[ord::get_db] findMaster $trunk_buffer]
+  set arrival [expr {1000 * [mean_clock_arrival clk_core slow] * $ns}]
+  puts [format "clock tree: clk_core mean insertion %.1f ps, target %.1f ps" $arrival $clock_insertion_target_ps]
+  foreach level [concat root [lsort -integer [lsort -unique [lmap name $trunk_instances {
+    if {[regexp {^clk_core_trunk_(\d+)_} $name -> level]} { set level } else { continue }
+  }]]]] {
+    set swapped [lsearch -all -inline -regexp $trunk_instances "^clk_core_trunk_${level}_"]
+    swap_trunk_master $swapped $fast_master
+    estimate_parasitics -placement
+    set next [expr {1000 * [mean_clock_arrival clk_core slow] * $ns}]
+    puts [format "clock tree: trunk level %s on %s, %d buffers, mean insertion %.1f ps" \
+      $level $trunk_fast_buffer [llength $swapped] $next]
+    if {abs($next - $clock_insertion_target_ps) >= abs($arrival - $clock_insertion_target_ps)} {
+      swap_trunk_master $swapped $slow_master
+      estimate_parasitics -placement
+      puts "clock tree: trunk level $level kept on $trunk_buffer"
+      break
+    }
+    set arrival $next
+  }
+}
+
+# ------------------------------------------------------------------
 # clk_axi balanced to clk_core
 # ------------------------------------------------------------------
 
@@ -115,22 +162,32 @@ set_dont_touch [get_cells $macro_clock_buffers]
 # crossings are left with the port skew that the constraints allow
 # for. The chain grows row by row away from the pin, so its first
 # buffer stands under the pin.
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-set ns [expr {[sta::unit_scale time] / 1e-9}]
 set core_arrival [expr {[mean_clock_arrival clk_core slow] * $ns}]
 set axi_port [$block findBTerm clk_axi]
 set axi_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set axi_delay {}
 set delay_buffers 0
 set chain_end [$axi_port getNet]
+set axi_step 0.0
+set axi_last {}
 while {1} {
   set axi_arrival [expr {[mean_clock_arrival clk_axi slow] * $ns}]
+  if {$axi_last ne ""} {
+    set axi_step [expr {$axi_arrival - $axi_last}]
+  }
+  set axi_last $axi_arrival
   puts [format "clock tree: mean insertion clk_core %.1f ps, clk_axi %.1f ps" \
     [expr {1000 * $core_arrival}] [expr {1000 * $axi_arrival}]]
-  if {$core_arrival - $axi_arrival < 0.008 || $delay_buffers >= 40} {
+  if {$delay_buffers >= 40} {
+    break
+  }
+  # A grade that keeps another release's insertion stops the chain at
+  # the buffer that brings clk_axi nearest that release's figure.
+  if {[info exists clock_axi_target_ps]} {
+    if {$clock_axi_target_ps / 1000.0 - $axi_arrival <= $axi_step / 2} {
+      break
+    }
+  } elseif {$core_arrival - $axi_arrival < 0.008} {
     break
   }
   set name "clk_axi_delay_$delay_buffers"

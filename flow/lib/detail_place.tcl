@@ -3,7 +3,7 @@
 # Stage 2: legal placement, saved for sign-off and pictures
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set previous_stage 2_3_repair_design
 source flow/lib/open_stage.tcl
 

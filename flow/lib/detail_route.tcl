@@ -3,7 +3,7 @@
 # Stage 4_2: detailed route and reserved track check
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set previous_stage 4_1_global_route
 source flow/lib/open_tree_stage.tcl
 

@@ -3,7 +3,7 @@
 # Stage 4_3: filler cells in every row gap
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set previous_stage 4_2_route
 source flow/lib/open_tree_stage.tcl
 

@@ -3,7 +3,7 @@
 # Stage 5: final database, DEF, netlist and reports
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set previous_stage 4_3_fill
 source flow/lib/open_tree_stage.tcl
 

@@ -3,7 +3,7 @@
 # Stage 1: outline, macros, pins, taps and power grid
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 source flow/lib/read_kit.tcl
 file mkdir $reports
 
@@ -12,7 +12,7 @@ link_design $design
 read_sdc $sdc_file
 source $kit/setRC.tcl
 
-source flow/$design/floorplan.tcl
+source $block_dir/floorplan.tcl
 
 # ------------------------------------------------------------------
 # Taps

@@ -3,7 +3,7 @@
 # Stage 2_2: timing-driven global placement and scan stitching
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set previous_stage 2_1_scan
 source flow/lib/open_stage.tcl
 

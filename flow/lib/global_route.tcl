@@ -3,7 +3,7 @@
 # Stage 4_1: global route and repair on routed estimates
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set previous_stage 3_cts
 source flow/lib/open_tree_stage.tcl
 

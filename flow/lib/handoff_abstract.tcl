@@ -3,7 +3,7 @@
 # LEF abstract with placed pins and open reserved tracks
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set_thread_count $threads
 set views $::env(HANDOFF_DIR)
 set work  $::env(HANDOFF_WORK)

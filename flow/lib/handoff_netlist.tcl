@@ -3,7 +3,7 @@
 # Final netlists with and without physical cells
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set_thread_count $threads
 set views $::env(HANDOFF_DIR)
 

@@ -3,7 +3,7 @@
 # Constraints of one mode, written out for the chip
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set views $::env(HANDOFF_DIR)
 set mode  $::env(HANDOFF_MODE)
 

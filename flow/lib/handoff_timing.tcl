@@ -3,7 +3,7 @@
 # Liberty timing view of the block at one corner
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set_thread_count $threads
 set views  $::env(HANDOFF_DIR)
 set work   $::env(HANDOFF_WORK)

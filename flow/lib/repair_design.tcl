@@ -3,7 +3,7 @@
 # Stage 2_3: port buffers, slew and load repair
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set previous_stage 2_2_global_place
 source flow/lib/open_stage.tcl
 

@@ -3,7 +3,7 @@
 # Stage 2_1: every flop becomes its scan twin
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set previous_stage 1_floorplan
 source flow/lib/open_stage.tcl
 

@@ -3,7 +3,7 @@
 # Stage 3_3: hold repair in scan shift mode
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 set sdc_file $::env(FLOW_SCAN_SDC)
 set previous_stage 3_2_clock_repair
 source flow/lib/open_tree_stage.tcl

@@ -3,7 +3,7 @@
 # Manufacturability rules written into a run-time kit
 # ------------------------------------------------------------------
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 
 # ------------------------------------------------------------------
 # Run-time copy of the kit

@@ -16,6 +16,13 @@ set clock_leaf_fanout  24
 set clock_max_skew     40
 set macro_clock_pin    clk
 
+# A grade may set any of these in its setup file.
+if {[info exists clock_settings]} {
+  dict for {name value} $clock_settings {
+    set $name $value
+  }
+}
+
 # ------------------------------------------------------------------
 # SRAM clocks off the tree
 # ------------------------------------------------------------------

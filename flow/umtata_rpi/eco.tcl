@@ -12,7 +12,7 @@
 # them again and leaves every other wire in place. The timing step
 # repairs the touched paths once more on extracted wires.
 
-source flow/$::env(FLOW_DESIGN)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
 
 set eco_step    $::env(ECO_STEP)
 set eco_results $results

@@ -38,6 +38,11 @@ set height_step [expr {8 * $row_height}]
 set core_area   [expr {($cell_area + $macro_area) / $start_utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]
 set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# A grade that drops into the place of this block keeps its core.
+if {[info exists fixed_core]} {
+  lassign $fixed_core core_width core_height
+}
 lassign $core_margin margin_x margin_y
 set core_llx    $margin_x
 set core_lly    $margin_y
@@ -205,6 +210,9 @@ foreach side {west east north} {
 }
 
 set west_width [expr {ceil([region_area $west_members] / ($core_height * $region_density) / $site_width) * $site_width}]
+if {[info exists fixed_west_width]} {
+  set west_width $fixed_west_width
+}
 
 # ------------------------------------------------------------------
 # Macro rows

@@ -8,6 +8,7 @@
 # ------------------------------------------------------------------
 
 set design        umtata_rpi
+set block_dir     [file dirname [info script]]
 set netlist       [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/umtata_rpi.v"}]
 set sdc_file      [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/umtata_rpi.func.sdc"}]
 set results       [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/pnr"}]
