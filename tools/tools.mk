@@ -60,7 +60,7 @@ SYNTH_VT      := RVT LVT
 SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) $(SDC_HELPER) tools/synth.tcl
 
 $(SYNTH_DIR)/inputs.sum: FORCE
-	$(call write_stamp,$(call content_sum,$(SYNTH_INPUTS),$(SYNTH_VT)))
+	$(call write_stamp,$(call content_sum,$(SYNTH_INPUTS),$(strip $(SYNTH_VT) $(CLK_CORE_PERIOD_PS) $(CLK_AXI_PERIOD_PS))))
 
 # A constraint that synthesis cannot read is only a warning. The run
 # record turns it into a failed run.
