@@ -14,6 +14,133 @@ source flow/lib/open_tree_stage.tcl
 detailed_route -output_drc $reports/4_2_route.drc.rpt -droute_end_iter 64 -verbose 1
 
 # ------------------------------------------------------------------
+# Trunk nets on lower metal
+# ------------------------------------------------------------------
+
+# A trunk net runs from the clock root to the last buffer above the
+# leaf clusters, so every load on it is a buffer or inverter. Where its
+# two buffers stand inside one global routing cell, the router may join
+# them on M1 to M3 within the pin-access guides instead of climbing to
+# the trunk layers. Such a net is found here by its wire below M6
+# beyond one stub length a pin. Its loads move 80 sites away from the
+# driver, and the touched nets are routed again. A layout without such
+# a net is left exactly as routed.
+proc is_repeater_master {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT   { incr inputs }
+      OUTPUT  { incr outputs }
+      default { return 0 }
+    }
+  }
+  return [expr {![$master isBlock] && $inputs == 1 && $outputs == 1}]
+}
+
+proc lower_metal {net low} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set layer NULL
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {[llength $last] && [$layer getRoutingLevel] < $low} {
+        incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set layer [$decoder getLayer]
+    }
+  }
+  return $length
+}
+
+proc low_trunk_nets {} {
+  global trunk_layers
+  regexp {^M([0-9])-} $trunk_layers -> low
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    set pins 0
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      incr pins
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {![is_repeater_master [[$iterm getInst] getMaster]]} {
+          set trunk 0
+          break
+        }
+      }
+    }
+    if {$trunk && $loads && [lower_metal $net $low] > $pins * $dbu} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+set low_nets [low_trunk_nets]
+puts "detail route: [llength $low_nets] trunk nets with wire below the trunk layers"
+if {[llength $low_nets]} {
+  set block [ord::get_db_block]
+  set step [expr {80 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  global_route -start_incremental
+  set touched [dict create]
+  foreach net $low_nets {
+    set driver_x 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_x [[[$iterm getInst] getBBox] xMin]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] old_x old_y
+      set x [expr {$old_x >= $driver_x ? $old_x + $step : $old_x - $step}]
+      $inst setLocation $x $old_y
+      puts [format "detail route: %s load %s moved by %.3f um" [$net getName] [$inst getName] \
+        [expr {($x - $old_x) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL"} {
+          dict set touched [$pin getNet] 1
+        }
+      }
+    }
+  }
+  detailed_placement
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/4_2_route.drc.rpt -droute_end_iter 64 -verbose 1
+  set low_nets [low_trunk_nets]
+  puts "detail route: [llength $low_nets] trunk nets with wire below the trunk layers after the moves"
+}
+
+# ------------------------------------------------------------------
 # Save
 # ------------------------------------------------------------------
 
