@@ -196,10 +196,14 @@ $(HANDOFF_SDC): $(FLOW_SDC)
 	@mkdir -p $(@D)
 	awk '/^[ \t]*set_driving_cell/ {skip = 1} !skip {print} skip && !/\\$$/ {skip = 0}' $< > $@
 
+# The router's own timer settings for the models are kept in tools/.
+HANDOFF_TIMER_SETTINGS ?= tools/timing_model.tcl
+
 $(HANDOFF_DIR)/$(FLOW_DESIGN).%.lib: $(HANDOFF_GATE) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
-    $(HANDOFF_SCRIPTS) flow/lib/handoff_timing.tcl
+    $(HANDOFF_SCRIPTS) $(wildcard $(HANDOFF_TIMER_SETTINGS)) flow/lib/handoff_timing.tcl
 	$(handoff_gate)
-	$(call handoff_session,flow/lib/handoff_timing.tcl,timing_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SPEF=$(HANDOFF_SPEF))
+	$(call handoff_session,flow/lib/handoff_timing.tcl,timing_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) \
+	    HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_TIMER_SETTINGS=$(HANDOFF_TIMER_SETTINGS))
 
 # ==================================================================
 # View checks
@@ -219,12 +223,16 @@ endef
 
 # Each model is timed in a harness, with the functional constraints,
 # against the port slacks of the routed block at its corner, one timer
-# session each: corner, model, netlist, SPEF, work folder.
+# session each: corner, model, netlist, SPEF, work folder. A model's
+# port slack may lie CHECK_PESSIMISTIC_PS below the block's own.
+CHECK_PESSIMISTIC_PS ?= 15
+
 define check_liberty
 	@mkdir -p $(5)
 	@for step in block model; do \
 	    CHECK_STEP=$$step CHECK_CORNER=$(1) CHECK_LIBERTY=$(2) CHECK_NETLIST=$(3) CHECK_SPEF=$(4) \
-	    CHECK_SDC=$(FLOW_SDC) CHECK_WORK=$(5) /usr/bin/time -f '%e s, %M kB' -o $(5)/$$step.time \
+	    CHECK_SDC=$(FLOW_SDC) CHECK_WORK=$(5) CHECK_PESSIMISTIC_PS=$(CHECK_PESSIMISTIC_PS) \
+	    /usr/bin/time -f '%e s, %M kB' -o $(5)/$$step.time \
 	        timeout 1200 taskset -c $(HANDOFF_CPUS) $(STA_CMD) -threads $(HANDOFF_THREADS) scripts/check_liberty.tcl \
 	        > $(5)/$$step.log 2>&1; status=$$?; \
 	    grep -E '^(check_liberty|dir |input |output |        |Error)' $(5)/$$step.log; \

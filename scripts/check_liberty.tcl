@@ -8,29 +8,29 @@
 # ------------------------------------------------------------------
 
 # A port's slack through the model may lie above the block's own by
-# optimistic_ps and below it by pessimistic_ps. The model lumps each
-# routed port wire into its pin capacitance, so the driver of a long
-# gateway wire (14 fF) switches faster in the harness, and hold reads
-# up to 5.5 ps better there. Its arcs come from the router's timer,
-# which times some conditional arcs of AO32 cells slower than the timer
-# used here. That gives 12.3 ps less hold slack on axi_awvalid at the
-# slow corner in release 1.0, and 20.3 ps in release 1.1, whose write
-# decode puts more AO32 cells on that path. A model above the block
-# would hide a miss at chip level, so that side is held close. A model
-# below it costs only margin.
+# optimistic_ps and below it by CHECK_PESSIMISTIC_PS. The model lumps
+# each routed port wire into its pin capacitance, so the driver of a
+# long gateway wire (14 fF) switches faster in the harness, and hold
+# reads up to 5.5 ps better there. A model above the block would hide
+# a miss at chip level, so that side is held close. A model below it
+# costs only margin.
 set optimistic_ps  6.0
-set pessimistic_ps 25.0
 set listed         10
 
 # ------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------
 
-foreach name {CHECK_STEP CHECK_CORNER CHECK_NETLIST CHECK_SPEF CHECK_SDC CHECK_LIBERTY CHECK_WORK} {
+foreach name {CHECK_STEP CHECK_CORNER CHECK_NETLIST CHECK_SPEF CHECK_SDC CHECK_LIBERTY CHECK_WORK
+              CHECK_PESSIMISTIC_PS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "check_liberty: $name is not set"
   }
 }
+if {![string is double -strict $::env(CHECK_PESSIMISTIC_PS)] || $::env(CHECK_PESSIMISTIC_PS) < 0} {
+  error "check_liberty: CHECK_PESSIMISTIC_PS is '$::env(CHECK_PESSIMISTIC_PS)', not a bound in ps"
+}
+set pessimistic_ps [expr {double($::env(CHECK_PESSIMISTIC_PS))}]
 source flow/[expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "umtata_rpi"}]/setup.tcl
 set step          $::env(CHECK_STEP)
 set corner        $::env(CHECK_CORNER)

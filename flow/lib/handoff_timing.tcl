@@ -46,6 +46,17 @@ read_spef $::env(HANDOFF_SPEF)
 # Model
 # ------------------------------------------------------------------
 
+# The router's timer takes the inputs of a gate that are tied to one
+# net (A2 and A3 of most AO32 cells) as switching together, up to 17 ps
+# faster for hold and 6 ps slower for setup than the kit's tables. The
+# sign-off timer reads the tables alone, and so must the model. The
+# timer's own setting that times such inputs one by one is in tools/.
+set settings $::env(HANDOFF_TIMER_SETTINGS)
+if {![file readable $settings]} {
+  error "handoff timing: no readable timer settings '$settings'"
+}
+source $settings
+
 set model $views/$design.$corner.lib
 set raw   $work/$design.$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $raw
