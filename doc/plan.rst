@@ -672,3 +672,67 @@ one lockup latch, and holds the ten new ``clk_axi`` registers in its
 
 The ECO's figures are those of the release run of release 1.1, given in the
 run record of the release 1.1 ECO and in the README.
+
+15. Release 2.0: 1 GHz Speed Grade
+==================================
+
+Release 2.0 is a faster grade of release 1.1. Its RTL is release 1.1's, as
+the build makes it from the RTL of release 1.0 and the patch of release 1.1,
+and it is laid out anew from synthesis at the periods below. It takes the
+place of releases 1.0 and 1.1 in the chip, so its outline, pins, pin order,
+pin layers, reserved tracks and supply pins are release 1.0's.
+
+15.1 Clocks and Budgets
+-----------------------
+
+The periods are set in the environment of every step that reads the
+functional constraints (``CLK_CORE_PERIOD_PS`` and ``CLK_AXI_PERIOD_PS``),
+and the constraints of release 1.0 and 1.1 read as before without them. The
+port budgets stay in picoseconds, since the chip's neighbours keep their
+timing. The time left inside the block for each link is given below.
+
+========== ========== ================ ================
+Interface  Budget     Inside, 900 MHz  Inside, 1 GHz
+========== ========== ================ ================
+``gw_``    500 ps     578 ps           467 ps
+``tr_``    445 ps     633 ps           522 ps
+``md_``    555 ps     523 ps           412 ps
+``axi_``   1,100 ps   1,089 ps         867 ps
+========== ========== ================ ================
+
+Uncertainty, derates, corners, the crossing allowance between the two
+clocks and the shift mode are those of section 7. The cycle counts of the
+retail pipeline are unchanged, so a retail order takes 14 ns and the block
+takes one every 20 ns.
+
+15.2 Synthesis and Floorplan
+----------------------------
+
+Synthesis maps with RVT and LVT cells at 1,000 ps, with the script and
+settings of release 1.0. SLVT is used only where LVT does not close a path.
+The floorplan script of release 1.0 runs with release 1.0's core (219.402 x
+120.960 um) and the width of its west region (58.266 um) held, so that the
+macro rows, channels, regions and pins fall where they were. The region
+densities follow the grade's own cells. The grade's settings stand in
+``flow/umtata_rpi_1ghz/``, which sources the block's files and changes only
+what is named there.
+
+15.3 Clock Trees
+----------------
+
+The trees keep the structure of section 9: the scripted ``clk_core`` trunk
+of BUFx12 buffers on M6 and M7, leaf clusters under its eight taps, the
+SRAM clocks from the nearest tap, and the ``clk_axi`` tree behind a chain of
+buffers at its port. The chip balances its tree to release 1.0's insertion,
+so the grade holds the mean insertion at its port registers within 10 ps of
+release 1.0's at SS. After the tree is built, the trunk takes the LVT twin
+of its buffer one level at a time from the root, as long as each level
+brings the mean ``clk_core`` insertion nearer release 1.0's. The
+``clk_axi`` chain ends at the buffer that brings that tree nearest release
+1.0's ``clk_axi`` insertion at its port registers.
+
+15.4 Results
+------------
+
+The grade's figures are those of its release run, given in the run record
+of the 1 GHz grade and in the README.

@@ -107,9 +107,13 @@ $(ROUTE_OUT) &: $(FLOW_RESULTS)/4_1_global_route.odb $(TREE_FILES) flow/lib/deta
 $(FILL_OUT) &: $(FLOW_RESULTS)/4_2_route.odb $(TREE_FILES) flow/lib/fill.tcl
 	$(call run_stage,fill)
 
+# A grade that keeps another release's clock insertion trims clk_axi
+# on the extracted wires of the final database. Any other block leaves
+# the stage at once.
 $(FINAL_OUT) &: $(FLOW_RESULTS)/4_3_fill.odb $(TREE_FILES) \
-    flow/lib/final.tcl flow/lib/report.tcl
+    flow/lib/final.tcl flow/lib/report.tcl flow/lib/clock_trim.tcl
 	$(call run_stage,final)
+	$(call run_stage,clock_trim)
 
 # ==================================================================
 # GDS

@@ -30,9 +30,13 @@ GRADE_SETTINGS := $(GRADE_CLOCKS) FLOW_BLOCK=$(GRADE) DESIGN_JSON=$(GRADE_DESIGN
                   PNR_CPUS=$(GRADE_CPUS) PNR_THREADS=$(GRADE_THREADS) \
                   HANDOFF_DIR=$(GRADE_HANDOFF) HANDOFF_CPUS=$(GRADE_CPUS) HANDOFF_THREADS=$(GRADE_THREADS) \
                   CHECKS_DIR=$(GRADE_CHECKS) EQUIV_DIR=$(GRADE_DIR)/equiv EQUIV_HINTS=$(GRADE_DIR)/synth/stages \
-                  VIEWS_DIR=$(GRADE_VIEWS)
+                  VIEWS_DIR=$(GRADE_VIEWS) CHECK_FLOORPLAN=flow/$(TOP)/floorplan.tcl
 
 GRADE_MAKE     := $(MAKE) --no-print-directory $(GRADE_SETTINGS)
+
+# The grade keeps release 1.0's pins, so its abstract is held to the
+# pin lists of release 1.0's floorplan script (CHECK_FLOORPLAN above),
+# which the grade's floorplan runs.
 
 # ==================================================================
 # Design description and source

@@ -152,6 +152,93 @@ if {[info exists clock_insertion_target_ps]} {
 }
 
 # ------------------------------------------------------------------
+# SRAM clock lead
+# ------------------------------------------------------------------
+
+# The SRAMs hang on the trunk taps and the registers below the leaf
+# clusters, so the SRAMs lead the registers by the depth of the tree
+# under the taps. Where a grade sets a lead, each SRAM clock takes one
+# more trunk buffer in front of its own, stage by stage, for as long as
+# that brings the lead of the SRAMs' mean over the registers' mean
+# nearer the setting. Both corners are loaded here, so the lead is
+# taken from the late arrivals, which are the slow corner's.
+proc macro_clock_lead {} {
+  global macro_master
+  set ps [expr {[sta::unit_scale time] / 1e-12}]
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq ""} {
+      continue
+    }
+    set arrival [expr {$late * $ps}]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} {
+      lappend macros $arrival
+    } else {
+      lappend registers $arrival
+    }
+  }
+  if {![llength $macros] || ![llength $registers]} {
+    error "clock tree: no SRAM or register clock pin with an arrival"
+  }
+  return [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]
+                - [tcl::mathop::+ {*}$macros] / [llength $macros]}]
+}
+
+if {[info exists macro_clock_lead_ps]} {
+  set macro_delay_master [[ord::get_db] findMaster $macro_delay_buffer]
+  set lead [macro_clock_lead]
+  puts [format "clock tree: SRAM clocks lead the registers by %.1f ps, setting %.1f ps" $lead $macro_clock_lead_ps]
+  set heads [lmap name $macro_clock_buffers { list $name [string range $name 0 end-7] }]
+  for {set stage 0} {$stage < 4} {incr stage} {
+    set added {}
+    foreach head $heads {
+      lassign $head name base
+      set last [$block findInst $name]
+      set input [[$last findITerm A] getNet]
+      set delay_name "${base}_delay_$stage"
+      set delay [odb::dbInst_create $block $macro_delay_master "${delay_name}_buffer"]
+      set net [odb::dbNet_create $block $delay_name]
+      $net setSigType CLOCK
+      $last setDoNotTouch 0
+      [$last findITerm A] disconnect
+      [$delay findITerm A] connect $input
+      [$delay findITerm Y] connect $net
+      [$last findITerm A] connect $net
+      $last setDoNotTouch 1
+      $delay setLocation {*}[$last getLocation]
+      $delay setPlacementStatus PLACED
+      lappend added [list $delay $net $last $input $base]
+    }
+    estimate_parasitics -placement
+    set next [macro_clock_lead]
+    puts [format "clock tree: %d delay stages before the SRAM clock buffers, lead %.1f ps" [expr {$stage + 1}] $next]
+    if {abs($next - $macro_clock_lead_ps) >= abs($lead - $macro_clock_lead_ps)} {
+      foreach item $added {
+        lassign $item delay net last input base
+        $last setDoNotTouch 0
+        [$last findITerm A] disconnect
+        [$last findITerm A] connect $input
+        $last setDoNotTouch 1
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+      }
+      estimate_parasitics -placement
+      puts "clock tree: stage [expr {$stage + 1}] taken out again"
+      break
+    }
+    set heads {}
+    foreach item $added {
+      lappend macro_clock_buffers [[lindex $item 0] getName]
+      lappend heads [list [[lindex $item 0] getName] [lindex $item 4]]
+    }
+    set_dont_touch [get_cells $macro_clock_buffers]
+    set lead $next
+  }
+}
+
+# ------------------------------------------------------------------
 # clk_axi balanced to clk_core
 # ------------------------------------------------------------------
 
@@ -168,23 +255,18 @@ set axi_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set axi_delay {}
 set delay_buffers 0
 set chain_end [$axi_port getNet]
-set axi_step 0.0
-set axi_last {}
 while {1} {
   set axi_arrival [expr {[mean_clock_arrival clk_axi slow] * $ns}]
-  if {$axi_last ne ""} {
-    set axi_step [expr {$axi_arrival - $axi_last}]
-  }
-  set axi_last $axi_arrival
   puts [format "clock tree: mean insertion clk_core %.1f ps, clk_axi %.1f ps" \
     [expr {1000 * $core_arrival}] [expr {1000 * $axi_arrival}]]
   if {$delay_buffers >= 40} {
     break
   }
   # A grade that keeps another release's insertion stops the chain at
-  # the buffer that brings clk_axi nearest that release's figure.
+  # the first buffer that takes clk_axi past that release's figure. The
+  # final stage brings it back to the figure on extracted wires.
   if {[info exists clock_axi_target_ps]} {
-    if {$clock_axi_target_ps / 1000.0 - $axi_arrival <= $axi_step / 2} {
+    if {1000 * $axi_arrival >= $clock_axi_target_ps} {
       break
     }
   } elseif {$core_arrival - $axi_arrival < 0.008} {

@@ -40,6 +40,16 @@ puts [format "global route: before repair, setup %.3f ns, hold %.3f ns" \
 set setup_margin 5
 set hold_margin  10
 
+# The router keeps the overflow markers of a route in the database and
+# writes them into the report of a later route that leaves none of its
+# own. Markers of the first route are cleared here, so the report
+# after repair holds only what the repaired route leaves.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
+  puts "global route: [$markers getMarkerCount] overflow markers of the first route cleared"
+  odb::dbMarkerCategory_destroy $markers
+}
+
 # The scan enable is held at 0 by case analysis, and the timer gives a
 # constant net no slew, so the enable tree would never be repaired.
 # Slew and load are repaired with the case analysis lifted, to 90% of

@@ -30,7 +30,19 @@ set fixed_west_width  58.266
 set clock_insertion_target_ps 392.1
 set trunk_fast_buffer         BUFx12_ASAP7_75t_L
 
-# Release 1.0's own clk_axi estimate here read 22 ps above its routed
-# figure, so the clk_axi chain aims at the routed one: 376.7 ps at the
-# port registers, at the slow corner.
+# Release 1.0's clk_axi reaches its port registers at 376.7 ps at the
+# slow corner, routed. The estimate of the clk_axi wires read from 1 to
+# 22 ps above the routed tree, so the chain is built past the figure,
+# and the final stage takes it back on extracted wires, swapping chain
+# buffers to their LVT twin (about 5.5 ps each).
 set clock_axi_target_ps       376.7
+set axi_fast_buffer           BUFx2_ASAP7_75t_L
+
+# The SRAM read data start the longest paths, so the SRAM clocks lead
+# the registers' mean by about 25 ps. Release 1.0's lead reads 31.5 ps
+# here (late arrivals, placement wires) and 26.7 ps routed. This tree
+# leads by about 52 ps here without delay stages, so the SRAM clocks
+# aim at release 1.0's figure. A BUFx4f stage takes about 20 ps off
+# the lead, where a stage of the trunk buffer took 31 ps.
+set macro_clock_lead_ps       31.5
+set macro_delay_buffer        BUFx4f_ASAP7_75t_R
