@@ -13,6 +13,7 @@ ADDED = [
     ("scripted clock trunk",      r"^clk_core_trunk_"),
     ("clk_axi delay chain",       r"^clk_axi_delay_"),
     ("SRAM clock buffers",        r"_clock_buffer$"),
+    ("SRAM clock delay stages",   r"_clock_delay_\d+_buffer$"),
     ("clock tree buffers",        r"^clkbuf_"),
     ("hold buffers",              r"^hold\d+$"),
     ("setup and slew repair",     r"^(rebuffer|remap|load_slew|split|clone|gate)\d*"),
