@@ -73,11 +73,11 @@ early: $(EARLY_INPUT)
 # and the project's own checks run whatever the verdict. Release 1.1
 # follows on the same routed database: the ECO, its sign-off run and its
 # own checks. The 1 GHz grade is laid out beside release 1.0 on the
-# other cores, and its hand-off is built while release 1.0 is signed
-# off. Sign-off runs one configuration at a time, and the own checks of
-# each configuration run beside the next one's sign-off, each into its
-# log under build/checks, printed when it ends. Any failure fails the
-# target.
+# other cores. The ECO and the grade's hand-off are built while release
+# 1.0 is signed off. Sign-off runs one configuration at a time, and the
+# own checks of each configuration run beside the next one's sign-off,
+# each into its log under build/checks/signoff, printed when it ends.
+# Any failure fails the target.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS    = probe-bench reset-sim scan-sim slvt-share check-floorplan cell-breakdown $(HANDOFF_CHECKS)
 GRADE_CONFIG := signoff/$(TOP)_1ghz.toml
@@ -90,18 +90,19 @@ signoff:
 	$(MAKE) --no-print-directory layout || { echo "signoff: layout failed"; status=1; }; \
 	wait $$grade || { tail -n 20 $(SIGNOFF_LOGS)/grade_layout.log; echo "signoff: grade-layout failed"; status=1; }; \
 	[ $$status -eq 0 ] || exit 1; \
-	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-layout > $(SIGNOFF_LOGS)/eco_layout.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory grade-handoff > $(SIGNOFF_LOGS)/grade_handoff.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff failed"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	{ failed=0; for check in $(OWN_CHECKS); do \
 	      $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=1; }; \
 	  done; exit $$failed; } > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & own=$$!; \
-	wait $$grade || { tail -n 20 $(SIGNOFF_LOGS)/grade_handoff.log; echo "signoff: grade-handoff failed"; status=1; }; \
-	$(MAKE) --no-print-directory eco-layout || { echo "signoff: eco-layout failed"; status=1; }; \
+	wait $$eco || { tail -n 20 $(SIGNOFF_LOGS)/eco_layout.log; echo "signoff: eco-layout failed"; status=1; }; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || status=1; \
 	cat $(SIGNOFF_LOGS)/own_checks.log; \
 	$(MAKE) --no-print-directory eco-checks > $(SIGNOFF_LOGS)/eco_checks.log 2>&1 & eco=$$!; \
+	wait $$grade || { tail -n 20 $(SIGNOFF_LOGS)/grade_handoff.log; echo "signoff: grade-handoff failed"; status=1; }; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$eco || status=1; \
 	cat $(SIGNOFF_LOGS)/eco_checks.log; \

@@ -195,13 +195,15 @@ clock report                insertion and skew of both trees, slow and fast
 The constraints of each mode are checked against the block's own: they give
 the same worst setup and hold slack at the slow corner and the same slack at
 every port, and read without a warning. The timing models are checked
-against the routed block: in a harness with
-the block's port budgets, each model's port slacks lie within 6 ps above and
-25 ps below the block's own, and every budget is met. The largest gap is the
-hold slack of ``axi_awvalid`` at the slow corner, 20.3 ps below the block's
-in release 1.1 (12.3 ps in release 1.0), because the model's timer times
-some conditional arcs of AO32 cells differently. Arcs that touch an SRAM
-rest on its typical view and are estimates.
+against the routed block: in a harness with the block's port budgets, each
+model's port slacks lie within 6 ps above and 15 ps below the block's own,
+and every budget is met. The models are written with the inputs of a gate
+that share one net timed from the Liberty tables one by one, as the
+sign-off timer times them. Written otherwise, the AO32 cells with A2 and A3
+tied read up to 17 ps faster, and the hold slack of ``axi_awvalid`` lay 13.7
+ps (release 1.0) and 20.3 ps (release 1.1) below the block's. The models of
+every release now lie within 1.5 ps of the block at every corner. Arcs that
+touch an SRAM rest on its typical view and are estimates.
 
 9. Layout Checks
 ================
@@ -237,3 +239,71 @@ and extracts no device, so the transistors of the kit's cells are not
 compared. The ten SRAMs have no layout in the block's GDS and are black
 boxes: only their pins are compared, with the spacing and shorts of the
 block's metal to those pins.
+
+10. Release 2.0
+===============
+
+Release 2.0 is the 1 GHz grade of release 1.1. It takes the place of
+release 1.0 or 1.1 in the chip: its outline, pins, pin order, pin layers,
+reserved tracks and supply pins are release 1.0's, and its LEF abstract,
+``views/umtata_rpi_1ghz/umtata_rpi.lef``, is equal to release 1.0's line for
+line. The grade uses no SLVT cell (0% of its cells), so its abstract adds
+no SLVTN or SLVTP obstruction. Its timing models,
+``views/umtata_rpi_1ghz/umtata_rpi.*.lib``, differ from release 1.0's and
+must replace them.
+
+The chip must deliver the clocks below. The skew between the two clock
+ports must stay within 25 ps, as in section 2.
+
+============ ============== ===============================================
+Port         Frequency      Requirement at the port
+============ ============== ===============================================
+clk_core     1,000 MHz      functional clock
+clk_axi      500 MHz        clk_core divided by two, each rising edge with
+                            every other rising edge of clk_core
+both         100 MHz        clk_scan from the tester in shift mode
+============ ============== ===============================================
+
+The port budgets of section 6 stand in picoseconds, so the neighbours keep
+their timing: 500 ps on ``gw_``, 445 ps on ``tr_``, 555 ps on ``md_`` and
+1,100 ps on ``axi_``, counted from the mean clock arrival at the port
+registers. The chip's tree is balanced to release 1.0's insertion, which
+the grade holds within 10 ps at SS. The mean insertion at the port
+registers of both releases is given below (run K6, ``make
+grade-insertion``).
+
+======== ========= =========== =========== ========
+Corner   Clock     Release 1.0 Release 2.0 Change
+======== ========= =========== =========== ========
+SS       clk_core  386.0 ps    391.3 ps    +5.3 ps
+SS       clk_axi   376.7 ps    375.8 ps    -0.9 ps
+TT       clk_core  270.8 ps    276.2 ps    +5.4 ps
+TT       clk_axi   267.3 ps    272.4 ps    +5.1 ps
+FF       clk_core  205.0 ps    210.5 ps    +5.5 ps
+FF       clk_axi   203.4 ps    211.1 ps    +7.7 ps
+======== ========= =========== =========== ========
+
+The block's power on the sign-off workload is 53.9 mW at the typical
+corner (release 1.0: 50.0 mW), and its static drop is 1.80% of the supply
+on VDD and 1.64% on VSS, with every M9 strap held at the supply and 1.5 mW
+taken for each SRAM (run K7). Both figures rest on the typical-only SRAM
+view and are estimates. The grid is release 1.0's, so the chip's budget of
+section 7 applies with the block's 1.80%.
+
+The scan chains of release 2.0 are given below. The chains are stitched
+afresh by location, so their ends differ from release 1.0's.
+
+============ ============= ======================================
+Chain        Flops         Ends
+============ ============= ======================================
+0 to 5       1,452         ``scan_in[n]`` to ``scan_out[n]``
+6            1,451         ``scan_in[6]`` to ``scan_out[6]``
+7            1,451         ``scan_in[7]`` to ``scan_out[7]``,
+                           passing from the ``clk_core`` tree to
+                           the ``clk_axi`` tree once, through one
+                           lockup latch
+============ ============= ======================================
+
+The chains hold 11,614 scan flops, and the six reset synchronizer flops are
+not in any chain. Resets, scan timing in shift mode, routing over the block
+and the hand-off views are as in sections 3, 4, 7 and 8.

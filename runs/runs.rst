@@ -367,3 +367,94 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - 8,257 / 8,323
      - release 1.1 testbench, section 7
+   * - K1
+     - release 2.0, first layout at 1 GHz with release 1.0's
+       scripts: timing met, clock insertion 15 and 21 ps over
+       release 1.0's
+     - +0.049
+     - 0.000
+     - +0.017
+     - 0
+     - --
+     - 8,503
+     - release 2.0 at 1 GHz, section 2
+   * - K2
+     - release 2.0, trunk root on LVT and clk_axi chain to the
+       figure: one trunk run off M6-M7 in the rule report
+     - +0.031
+     - 0.000
+     - +0.016
+     - 0
+     - --
+     - 8,507
+     - release 2.0 at 1 GHz, section 2
+   * - K3
+     - release 2.0, trunk net moved out of its routing cell:
+       rule report pass; sign-off power and drop
+     - +0.031
+     - 0.000
+     - +0.016
+     - 0
+     - --
+     - 8,507
+     - release 2.0 at 1 GHz, sections 2 and 3
+   * - K4
+     - release 2.0, SRAM clocks one BUFx4f stage later:
+       clk_axi 13 ps under release 1.0's
+     - +0.038
+     - 0.000
+     - +0.016
+     - 0
+     - --
+     - --
+     - release 2.0 at 1 GHz, section 2
+   * - K5
+     - release 2.0, clk_axi chain past the figure: stopped by
+       the overflow gate on a stale marker
+     - --
+     - --
+     - --
+     - 1 (stale)
+     - --
+     - --
+     - release 2.0 at 1 GHz, section 2
+   * - K6
+     - release 2.0, stale markers cleared: insertion +5.3 and
+       -0.9 ps, SRAM lead 28 ps
+     - +0.041
+     - 0.000
+     - +0.013
+     - 0
+     - 0
+     - 8,497
+     - release 2.0 at 1 GHz, section 2
+   * - K7
+     - sign-off of K6 with ``--record``: SIGNOFF PASS for
+       release 2.0, 31 passed
+     - +0.046
+     - 0.000
+     - +0.010
+     - 0
+     - 0
+     - 8,385
+     - release 2.0 at 1 GHz, section 5
+   * - W1
+     - hand-off of release 1.0's database with the models'
+       joint switching off: models within 1.3 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release 2.0 at 1 GHz, section 4
+   * - C5
+     - CI, ``.ci/run`` in five lanes in a clean clone of
+       e4538d8 beside K7: 19 passed in 22 min 22 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release 2.0 at 1 GHz, section 6

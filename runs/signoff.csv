@@ -18,6 +18,27 @@ umtata_rpi,setup_slack_ns,0.061877
 umtata_rpi,synth_cells,46626
 umtata_rpi,timed_endpoints,48768
 umtata_rpi,wire_length_um,385986
+umtata_rpi_1ghz,bench_add_interval_cycles,4
+umtata_rpi_1ghz,bench_cycles,43035
+umtata_rpi_1ghz,bench_retail_interval_cycles,20
+umtata_rpi_1ghz,bench_retail_latency_max_cycles,14
+umtata_rpi_1ghz,bench_retail_latency_min_cycles,14
+umtata_rpi_1ghz,bench_suspend_add_interval_cycles,4
+umtata_rpi_1ghz,bench_suspend_retail_interval_cycles,20
+umtata_rpi_1ghz,cell_area_um2,8385.21
+umtata_rpi_1ghz,core_area_um2,26538.9
+umtata_rpi_1ghz,die_area_um2,27824.9
+umtata_rpi_1ghz,excepted_endpoints,24
+umtata_rpi_1ghz,exceptions,6
+umtata_rpi_1ghz,hold_slack_ns,0.010487
+umtata_rpi_1ghz,max_delays_ns,2.111
+umtata_rpi_1ghz,period_ns,1
+umtata_rpi_1ghz,power_mw,53.8867
+umtata_rpi_1ghz,retail_latency_spread_cycles,0
+umtata_rpi_1ghz,setup_slack_ns,0.045604
+umtata_rpi_1ghz,synth_cells,47105
+umtata_rpi_1ghz,timed_endpoints,48844
+umtata_rpi_1ghz,wire_length_um,393977
 umtata_rpi_suspend,bench_add_interval_cycles,4
 umtata_rpi_suspend,bench_cycles,43035
 umtata_rpi_suspend,bench_retail_interval_cycles,20

@@ -7,24 +7,83 @@ against it in price and time priority, honouring each provider's minimum
 execution size, with a fixed latency of 14 cycles. Since release 1.1 the
 exchange can suspend one liquidity provider at a time: the provider's adds
 are rejected and retail orders skip its resting orders, which stay in the
-book. It is one flat block, `umtata_rpi`, in ASAP7 at 900 MHz, with 46,700
-synthesized standard cells (54,000 placed with scan, clock trees, repair
-and port buffers, 57,800 with taps and end caps) and ten 256x64 SRAM
-macros.
+book. It is one flat block, `umtata_rpi`, in ASAP7, with ten 256x64 SRAM
+macros, in three releases. Release 1.0 closes at 900 MHz, release 1.1 is
+the suspension ECO on release 1.0's routed layout, and release 2.0 is
+release 1.1's function at 1 GHz, laid out anew from synthesis, which takes
+the place of the other two in the chip. Release 2.0 has 47,105 synthesized
+standard cells (54,700 placed with scan, clock trees, repair and port
+buffers, 58,500 with taps and end caps).
 
-![Routed layout of release 1.1](doc/images/layout_1_1.png)
+![Routed layout of release 2.0](doc/images/layout_1ghz.png)
 
-The picture is the routed block of release 1.1 from the release run R8
-(Umtata-RPI Runs), drawn by `scripts/layout_picture.tcl` and scaled down by
-`make eco-doc-picture`. Wires and fill cells are hidden, the ten macros are
-outlined in yellow with their names from the plan's macro table (L0 to L7
-for the level tables, P0 and P1 for the pool banks), and the three
-placement regions of the floorplan in blue. The pool's flop arrays fill the
-west region, the walk logic and fill decisions stand in the band between
-the macro rows, the output queues fill the east region and the AXI4-Lite
-block the north one (Umtata-RPI Block Plan, section 6). Release 1.1 is a
-functional ECO on the routed layout of release 1.0, so the picture differs
-from release 1.0's only in the few hundred cells of the change.
+The picture is the routed block of release 2.0 from run K6 (Run Record:
+Release 2.0 at 1 GHz), drawn by `scripts/layout_picture.tcl` and scaled
+down by `make grade-doc-picture`. Wires and fill cells are hidden, the ten
+macros are outlined in yellow with their names from the plan's macro table
+(L0 to L7 for the level tables, P0 and P1 for the pool banks), and the
+three placement regions of the floorplan in blue. The pool's flop arrays
+fill the west region, the walk logic and fill decisions stand in the band
+between the macro rows, the output queues fill the east region and the
+AXI4-Lite block the north one (Umtata-RPI Block Plan, section 6). Release
+2.0 keeps release 1.0's outline, macro rows and pins, and its cells are
+placed anew.
+
+## Release 2.0
+
+Release 2.0 is release 1.1's RTL, as the build makes it from release 1.0's
+RTL and the patch of release 1.1, at `clk_core` 1,000 MHz and `clk_axi`
+500 MHz. It is synthesized afresh at 1,000 ps and laid out anew with the
+block's scripts and the settings of `flow/umtata_rpi_1ghz/`, in
+`build/1ghz/` (Umtata-RPI Block Plan, section 15). It keeps release 1.0's
+outline, pins, pin order, pin layers, reserved tracks and supply pins, and
+its LEF abstract is equal to release 1.0's, so it drops into the place of
+releases 1.0 and 1.1 in the chip. Its timing models differ and are
+committed in `views/umtata_rpi_1ghz/` (Umtata-RPI Integration Notes,
+section 10). The configuration `signoff/umtata_rpi_1ghz.toml` includes the
+specification's limits of the grade, runs release 1.1's testbench and run
+list at the grade's periods, proves the final netlist against the grade's
+synthesized netlist and the patched RTL, and holds release 1.0's pins, pin
+order and outline in its frozen table.
+
+The grade met 1,000 ps at its first layout with RVT and LVT cells alone,
+and no RTL change was needed. The work went into the clock trees: the
+chip's tree is balanced to release 1.0's insertion, so the grade holds
+its mean insertion at the port registers within 10 ps of release 1.0's,
+keeps the SRAM clocks about 25 ps ahead of the registers, and keeps every
+trunk net on M6 and M7 (Run Record: Release 2.0 at 1 GHz, section 2).
+
+In the record run K7 (`signoff run signoff/umtata_rpi_1ghz.toml --record`
+on the layout of run K6) the `signoff` command gave SIGNOFF PASS for the
+grade, with 31 checks passed, the lock compared and its faults caught, and
+every own check of the grade passed on the same layout. Release 1.0's and
+1.1's rows of `runs/signoff.csv` were not recorded again. The release run
+of all three configurations, `make signoff` in a clean clone beside the
+checkout, has not yet been made on this commit, so release 2.0 is not yet
+declared.
+
+The table gives each target against the figure of the record run K7 on
+the layout of run K6, with the run or check that gave it.
+
+| Target | Required | Release 2.0 | From |
+|---|---|---|---|
+| Clock | 1,000 MHz at SS, 0.63 V, 100 C with OCV | setup +46 ps (SS), hold +10 ps (FF) | K7 `slack` |
+| Port budgets | gw 500, tr 445, md 555, axi 1,100 ps | held by sign-off | K7 `sdc`, `slack` |
+| Retail throughput | one order every 20 cycles (20 ns) | 20 cycles, also with a provider suspended | K7 `bench` |
+| Add and cancel throughput | one every 4 cycles | 4 cycles | K7 `bench` |
+| Retail latency | equal for every order, at most 14 | 14 in every run | K7 `goals` |
+| Outline and pins | release 1.0's, die at most 27,830 um2 | 222.1 x 125.3 um, 27,825 um2; 0 changes of pins, order and outline | K7 `frozen`, `goals` |
+| LEF abstract | pins, outline, metal obstructions and supply pins of release 1.0 | equal to release 1.0's line for line; no implant layer added | `make grade-abstract` |
+| Clock insertion at the port registers | release 1.0's within 10 ps at SS | `clk_core` +5.3 ps, `clk_axi` -0.9 ps at SS (TT and FF in the integration notes) | `make grade-insertion`, K6 |
+| SLVT share | at most 32% of cells | 0% (5.0% LVT) | `make slvt-share` |
+| Static IR drop | 2% per rail, 1.5 mW per SRAM | 1.80% VDD, 1.64% VSS (estimate) | K7 `ir` |
+| Power on the workload | | 53.9 mW at TT (estimate) | K7 `power` |
+| Rule report | trunks on M6 and M7, reserved tracks free, padding | pass: 0 runs off M6-M7 on 160 trunk nets, 0 shapes on reserved tracks, 29,873 cells padded | `make grade-handoff` |
+| Scan | eight chains within one flop, one lockup latch | 1,451 to 1,452 flops | `make scan-sim` |
+| Start utilization | 52% | 52.2% in release 1.0's core | floorplan check |
+| DRC and LVS | no error beyond a stock block's | pass (60 sampled windows of 299, seed 0) | K7 `drc`, `lvs` |
+| Timing models | within 15 ps below the block | within 1.5 ps at SS, TT and FF | hand-off Liberty check |
+
 
 ## Release 1.1
 
@@ -127,17 +186,26 @@ below.
   write once in its run, writes HALT3 alone in the back-to-back pairs, and
   sees few messages taken inside an AXI4-Lite reset (10 and 4 in its two
   runs), since the gateway takes messages only while CTRL.ENABLE is 1.
-- The timing models of the hand-off may lie up to 25 ps below the block's
-  own port slack (20.3 ps on ``axi_awvalid`` hold at the slow corner);
-  release 1.0 held them to 15 ps.
+- Up to release 2.0 the timing models of the hand-off could lie up to 25
+  ps below the block's own port slack (20.3 ps on ``axi_awvalid`` hold at
+  the slow corner in release 1.1). Since release 2.0 they are written with
+  the router timer's joint switching of tied inputs turned off, and the
+  models of all three releases lie within 1.5 ps of the block, held to 15
+  ps (Run Record: Release 2.0 at 1 GHz, section 4).
 
 ## Release 1.0
 
 Release 1.0 is commit b7eb482. Each release is named by its commit, and the
-repository holds no release tags. The commits after b7eb482 change no RTL,
-constraint or layout script of release 1.0. They add release 1.1 beside
-it, let the own checks read release 1.1's database, and allow the timing
-model check 25 ps of pessimism where it allowed 15. The release run R4 was
+repository holds no release tags. The commits after b7eb482 change no RTL or
+layout result of release 1.0. They add release 1.1 and release 2.0 beside
+it and let the own checks read their databases. The functional constraints
+take the periods of a speed grade from the environment and read as before
+without them, and every layout script changed for release 2.0 was run on
+release 1.0's inputs and gave its final DEF byte for byte. Release 1.0's
+timing models in `views/` were written again in release 2.0's work, with
+the router timer's joint switching of tied inputs turned off, and now lie
+within 1.3 ps of the block's port slack where they lay up to 13.7 ps below
+it; its abstract is unchanged. The release run R4 was
 `make signoff SIGNOFF_ARGS=--release` in a clean clone of b7eb482 beside the
 project's own checkout, so the lock and the recorded figures were compared.
 The `signoff` command gave SIGNOFF PASS in both modes at every corner, every
@@ -209,12 +277,21 @@ It runs the testbench with coverage and mutants through `signoff`, runs the
 probe testbench, does the same for the patched copy of release 1.1,
 synthesizes and places the full design, proves the placed netlist equal to
 the RTL, runs the early sign-off on the placed layout, and runs the
-project's own floorplan, reset, scan and SLVT checks, in four lanes side
-by side. From a clean clone of 832b7ec with an empty HOME, on a machine
-with nothing else running, it passed all 13 steps in 14 minutes 11 seconds
-(run C4). The longest lane is the function checks of release 1.0, 850 s,
-most of it in the two compiles of its testbench (Run Record: Release 1.1
-Testbench and CI Time, section 5).
+project's own floorplan, reset, scan and SLVT checks. For release 2.0 it
+compares the committed design description with a fresh one from its
+generator, runs the lock, design and bench checks of its configuration
+(the bench at 1 GHz), and synthesizes, places, proves and early-checks the
+grade with its own flow. The steps run in five lanes side by side.
+From a clean clone of e4538d8 with an empty HOME it passed all 19 steps
+in 22 minutes 22 seconds (run C5), on a machine that was running the
+sign-off run K7 at the same time. The longest lane was release 1.0's
+function checks, 1,341 s, against 850 s on an idle machine in run C4. The
+grade's lane took 986 s, most of it in its early sign-off (540 s), so it is
+not the longest (Run Record: Release 2.0 at 1 GHz, section 6).
+
+Only `make signoff` routes the grade, builds its hand-off and runs its
+whole sign-off, with coverage, mutants, gate-level simulation, timing,
+drop, DRC, LVS, faults and record, and its own checks.
 
 The main make targets are below.
 
@@ -224,7 +301,7 @@ The main make targets are below.
 | `make place` | floorplan, scan and placement in `build/pnr/` |
 | `make layout` | clock trees, routing, fill and GDS in `build/pnr/` |
 | `make equiv EQUIV_NETLIST=F` | equivalence of a netlist with the RTL |
-| `make signoff` | the whole layout, the hand-off, the sign-off run and the own checks of release 1.0, then the same for release 1.1 |
+| `make signoff` | the layouts, hand-offs, sign-off runs and own checks of release 1.0, release 1.1 and release 2.0 |
 | `make handoff` | GDS, netlists, SPEF, SDC, LEF abstract, Liberty, rule and clock reports in `build/handoff/`, with the view checks |
 | `make views-update` | the hand-off, then its LEF and Liberty copied to `views/` |
 | `make check-floorplan`, `make rule-report`, `make clock-report`, `make cell-breakdown` | own layout checks |
@@ -234,6 +311,11 @@ The main make targets are below.
 | `make eco-layout` | the patched synthesis, the patch and the ECO on the routed release 1.0 database, to GDS in `build/eco/pnr/` |
 | `make eco-checks` | the own checks and the hand-off of release 1.1 on the ECO database |
 | `make eco-paths` | slack of the ECO's touched endpoints before and after |
+| `make grade-design`, `make grade-design-check` | the design description of release 2.0 from release 1.1's, or its comparison with the committed one |
+| `make grade-synth`, `make grade-place`, `make grade-layout` | synthesis, placement and the whole layout of release 2.0 in `build/1ghz/` |
+| `make grade-equiv`, `make grade-early` | equivalence of the grade's placed netlist and its early sign-off |
+| `make grade-handoff`, `make grade-views-update` | the hand-off of release 2.0 in `build/1ghz/handoff/`, and its LEF and Liberty copied to `views/umtata_rpi_1ghz/` |
+| `make grade-checks` | the own checks of release 2.0, with `grade-abstract` (abstract against release 1.0's) and `grade-insertion` (insertion against release 1.0's at SS, TT and FF) |
 
 ## Tools
 
@@ -250,5 +332,7 @@ taken from `$FLOW_HOME/platforms/asap7`; a run-time copy of its LEF goes to
 - `doc/integration.rst`: what the chip must give and keep.
 - `doc/design_review.rst`: review findings and their cover.
 - `eco/`: the RTL and testbench change of release 1.1, as patches on the released files.
-- `views/`: the committed LEF abstract and timing models.
+- `designs/`: the design description of release 2.0, written by `scripts/grade_design.py`.
+- `flow/umtata_rpi_1ghz/`: the layout settings of release 2.0, on top of the block's.
+- `views/`: the committed LEF abstract and timing models of release 1.0, and of release 2.0 in `views/umtata_rpi_1ghz/`.
 - `runs/`: the table of runs and a record of each.
