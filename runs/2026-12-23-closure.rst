@@ -72,10 +72,14 @@ formed pieces of up to 12.6 um between adjacent buffers. The ``clk_core``
 pin on M7 at the die edge was reached from the root buffer by 2.3 um of M3.
 In T2 the longer pins cured the ``clk_core`` piece. T3 removed the regions
 before the tree, and the tree builder then placed every buffer beside its
-loads. Its report changed as follows::
+loads. Its report of the ``clk_core`` tree changed as below.
 
-    T2  CTS-0901  Latency 377.6 - 440.0 ps, skew 62.3 ps, largest slew at a register 87.9 ps, wire 32460 um
-    T3  CTS-0901  Latency 379.9 - 417.4 ps, skew 37.5 ps, largest slew at a register 37.4 ps, wire 15676 um
+==== ================ ======== ============================ ========
+Run  Latency          Skew     Largest slew at a register   Wire
+==== ================ ======== ============================ ========
+T2   377.6 - 440.0 ps 62.3 ps  87.9 ps                      32.5 mm
+T3   379.9 - 417.4 ps 37.5 ps  37.4 ps                      15.7 mm
+==== ================ ======== ============================ ========
 
 The one piece left in T3 was the ``clk_axi`` port net. Each delay buffer of
 the ``clk_axi`` chain had gone in at the port, so the first buffer from the
@@ -90,7 +94,7 @@ and the report passed::
     PASS  padding          29743 cells with five or more signal pins, 0 without a free site on each side
 
 The first try of T4 moved the drivers of the chain's nets along with their
-loads and stopped in repair with RSZ-9360 (two drivers on one net). Only the
+loads and stopped in repair on a net with two drivers. Only the
 loads move now.
 
 3. SRAM Clocks

@@ -14,16 +14,16 @@ Release 2.0 is release 1.1's RTL at ``clk_core`` 1,000 MHz and ``clk_axi``
 500 MHz, laid out anew from synthesis (Umtata-RPI Block Plan, section 15).
 Its layout runs with the block's scripts and the settings of
 ``flow/umtata_rpi_1ghz/``, pinned to CPUs 8 to 14 with 6 threads, in
-``build/1ghz``. Release 1.0's net gap at 1,000 ps was expected to be 84 ps
-(release 1.1 had +27 ps at 1,111 ps).
+``build/1ghz``. Release 1.1's netlist was expected to miss 1,000 ps by about
+84 ps, since it had +27 ps at 1,111 ps.
 
-Synthesis mapped the patched RTL with RVT and LVT cells at 1,000 ps. Its
-own estimate met the clock with 2 ps to spare::
+Synthesis mapped the patched RTL with RVT and LVT cells at 1,000 ps. By its
+own estimate of the layout it met the clock with 2 ps to spare, with 11,620
+registers and 13,707.1 um2 of cells and SRAMs.
 
-    [FLOW-040] 47115 cells, 11620 of them registers, area 13707.1; the clock of 1000 ps is met with 2 ps to spare
-
-The netlist has 47,115 cells against release 1.0's 46,636 at 1,111 ps, 95.0%
-RVT and 5.0% LVT, and no SLVT. With release 1.0's core and west region held,
+The netlist has 47,105 standard cells and the ten SRAMs, against 46,626
+standard cells in release 1.0 at 1,111 ps. Its cells are 95.0% RVT and 5.0%
+LVT, with no SLVT. With release 1.0's core and west region held,
 the floorplan gave a starting utilization of 52.2% (release 1.0: 52.0%,
 window of the floorplan check 50% to 54%). The macro rows, channels and
 pins came out where release 1.0 has them, and the region densities rose
@@ -59,10 +59,15 @@ macro or region was moved, and the SLVT cells were not needed.
 
 K1 met timing but failed review finding G1 by 15.0 ps on ``clk_core`` and
 21.4 ps on ``clk_axi``. Under the same trunk the tree builder grew one
-level more (10 against 9) and balanced to a later sink::
+level more (10 against 9) and balanced to a later sink, as its reports of
+the ``clk_core`` tree show.
 
-    release 1.0  CTS-0901  Latency 379.9 - 417.4 ps, skew 37.5 ps
-    K1           CTS-0901  Latency 396.5 - 423.4 ps, skew 26.9 ps
+=========== ================ ======== ======
+Run         Latency          Skew     Levels
+=========== ================ ======== ======
+release 1.0 379.9 - 417.4 ps 37.5 ps  9
+K1          396.5 - 423.4 ps 26.9 ps  10
+=========== ================ ======== ======
 
 Leaf cluster sizes of 20, 28 and 32 and skew bounds of 25 and 60 ps, each
 tried at the tree stage alone, moved the mean by -6.5 to +29.7 ps, and
@@ -285,7 +290,27 @@ checks, 1,341 s, against 850 s on an idle machine in C4, so the grade's
 lane stays inside the time of the others, and CI stays near 20 minutes.
 No CI run of this commit on an idle machine was made.
 
-7. Not Checked
+7. Release Run R11
+==================
+
+R11 was ``make signoff SIGNOFF_JOBS=10`` in a clean clone of b86a573
+beside the checkout, with an empty HOME, in 2 h 36 min. It laid out release
+1.0 and the grade side by side, built the ECO and the grade's hand-off
+while release 1.0 was signed off, and ran the own checks of each
+configuration beside the next one's sign-off::
+
+    SIGNOFF PASS umtata_rpi: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS umtata_rpi_suspend: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS umtata_rpi_1ghz: 32 passed; not applicable: antenna, levels
+
+The record checks of release 1.0 (21 items) and release 1.1 (23 items)
+passed against the rows as they stood, so no shared change moved their
+figures (review finding G4), and the grade's passed against K7's rows. The
+final DEFs of release 1.0 and of the grade were byte for byte those of the
+checkout. Every own check of the three databases passed, the hand-offs of
+release 1.1 and 2.0 included, with every timing model within 15 ps.
+
+8. Not Checked
 ==============
 
 - DRC is sampled as in every run of the ``signoff`` command, and LVS

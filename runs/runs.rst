@@ -458,3 +458,14 @@ macros. A dash marks a figure that the stage does not give.
      - --
      - --
      - release 2.0 at 1 GHz, section 6
+   * - R11
+     - ``make signoff`` in a clean clone of b86a573 beside the checkout:
+       SIGNOFF PASS for releases 1.0, 1.1 and 2.0 with lock and record
+       compared, every own check passed; figures of release 2.0
+     - +0.046
+     - 0.000
+     - +0.010
+     - 0
+     - 0
+     - 8,385
+     - release 2.0 at 1 GHz, section 7

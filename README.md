@@ -53,14 +53,18 @@ its mean insertion at the port registers within 10 ps of release 1.0's,
 keeps the SRAM clocks about 25 ps ahead of the registers, and keeps every
 trunk net on M6 and M7 (Run Record: Release 2.0 at 1 GHz, section 2).
 
-In the record run K7 (`signoff run signoff/umtata_rpi_1ghz.toml --record`
-on the layout of run K6) the `signoff` command gave SIGNOFF PASS for the
-grade, with 31 checks passed, the lock compared and its faults caught, and
-every own check of the grade passed on the same layout. Release 1.0's and
-1.1's rows of `runs/signoff.csv` were not recorded again. The release run
-of all three configurations, `make signoff` in a clean clone beside the
-checkout, has not yet been made on this commit, so release 2.0 is not yet
-declared.
+Release 2.0 is commit b86a573. The record run K7 (`signoff run
+signoff/umtata_rpi_1ghz.toml --record` on the layout of run K6) recorded
+the grade alone, and release 1.0's and 1.1's rows of `runs/signoff.csv`
+were not recorded again. The release run R11 was `make signoff` in a
+clean clone of b86a573 beside the checkout, with an empty HOME, in
+2 h 36 min. It rebuilt the three layouts, the ECO and the three hand-offs,
+and compared the lock and the recorded figures of each configuration. The
+`signoff` command gave SIGNOFF PASS for release 1.0, release 1.1 and
+release 2.0 (31, 31 and 32 checks passed, the grade's record included), and every own check of the three
+databases and hand-offs passed. The grade's layout in R11 was byte for byte
+that of K6, and its figures repeat those of K7 (setup +46 ps,
+hold +10 ps, 53.9 mW). Release 2.0 is signed off.
 
 The table gives each target against the figure of the record run K7 on
 the layout of run K6, with the run or check that gave it.
