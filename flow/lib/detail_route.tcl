@@ -19,12 +19,15 @@ detailed_route -output_drc $reports/4_2_route.drc.rpt -droute_end_iter 64 -verbo
 
 # A trunk net runs from the clock root to the last buffer above the
 # leaf clusters, so every load on it is a buffer or inverter. Where its
-# two buffers stand inside one global routing cell, the router may join
-# them on M1 to M3 within the pin-access guides instead of climbing to
-# the trunk layers. Such a net is found here by its wire below M6
-# beyond one stub length a pin. Its loads move 80 sites away from the
-# driver, and the touched nets are routed again. A layout without such
-# a net is left exactly as routed.
+# buffers stand close, the router may join them on M1 to M3 instead of
+# climbing to the trunk layers (release 2.0: two buffers 1.6 um and 1.9
+# um apart, three routing cells). Such a net is found here by its wire
+# below M6 beyond one stub length a pin. Its loads move 80 sites away
+# from the driver, every other cell is held in place while they are
+# legalized, and the touched nets are routed again. The stage fails if
+# any cell but the moved loads changed place, since its wires would be
+# left as they were. A layout without such a net is left exactly as
+# routed.
 proc is_repeater_master {master} {
   set inputs 0
   set outputs 0
@@ -104,6 +107,7 @@ if {[llength $low_nets]} {
   set step [expr {80 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
   global_route -start_incremental
   set touched [dict create]
+  set moved [dict create]
   foreach net $low_nets {
     set driver_x 0
     foreach iterm [$net getITerms] {
@@ -119,6 +123,7 @@ if {[llength $low_nets]} {
       lassign [$inst getLocation] old_x old_y
       set x [expr {$old_x >= $driver_x ? $old_x + $step : $old_x - $step}]
       $inst setLocation $x $old_y
+      dict set moved $inst 1
       puts [format "detail route: %s load %s moved by %.3f um" [$net getName] [$inst getName] \
         [expr {($x - $old_x) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
       foreach pin [$inst getITerms] {
@@ -128,7 +133,36 @@ if {[llength $low_nets]} {
       }
     }
   }
+
+  # Every other placed cell is locked while the loads are legalized,
+  # and every cell but the loads must end where it stood.
+  set before {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $moved $inst]} {
+      continue
+    }
+    lappend before [list $inst {*}[$inst getLocation] [$inst getOrient]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set shifted {}
+  foreach entry $before {
+    lassign $entry inst x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      lappend shifted [$inst getName]
+    }
+  }
+  if {[llength $shifted]} {
+    error "detail route: [llength $shifted] cells besides the moved loads changed place, first [lindex $shifted 0]"
+  }
+  puts "detail route: [dict size $moved] loads legalized, [llength $locked] other cells held in place"
   foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
