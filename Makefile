@@ -30,6 +30,9 @@ include flow/eco.mk
 # The 1 GHz grade of release 1.1
 include flow/grade.mk
 
+# The spare-cell base of the grade
+include flow/spare.mk
+
 # ================================================================
 # Stages
 # ================================================================
@@ -72,26 +75,32 @@ early: $(EARLY_INPUT)
 # The hand-off stops while the rule report fails, and the sign-off run
 # and the project's own checks run whatever the verdict. Release 1.1
 # follows on the same routed database: the ECO, its sign-off run and its
-# own checks. The 1 GHz grade is laid out beside release 1.0 on the
-# other cores. The ECO and the grade's hand-off are built while release
-# 1.0 is signed off. Sign-off runs one configuration at a time, and the
-# own checks of each configuration run beside the next one's sign-off,
-# each into its log under build/checks/signoff, printed when it ends.
-# Any failure fails the target.
+# own checks. The 1 GHz grade and then its spare-cell base are laid out
+# beside release 1.0 on the other cores, since the base reads the
+# grade's synthesis. The ECO and the hand-off of the grade and the base
+# are built while release 1.0 is signed off. Sign-off runs one
+# configuration at a time, and the own checks of each configuration
+# run beside the next one's sign-off, each into its log under
+# build/checks/signoff, printed when it ends. Any failure fails the
+# target.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS    = probe-bench reset-sim scan-sim slvt-share check-floorplan cell-breakdown $(HANDOFF_CHECKS)
 GRADE_CONFIG := signoff/$(TOP)_1ghz.toml
+SPARE_CONFIG := signoff/$(TOP)_1ghz_spare.toml
 SIGNOFF_LOGS := build/checks/signoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory grade-layout > $(SIGNOFF_LOGS)/grade_layout.log 2>&1 & grade=$$!; \
+	{ $(MAKE) --no-print-directory grade-layout > $(SIGNOFF_LOGS)/grade_layout.log 2>&1 \
+	    && $(MAKE) --no-print-directory spare-layout > $(SIGNOFF_LOGS)/spare_layout.log 2>&1; } & grade=$$!; \
 	$(MAKE) --no-print-directory layout || { echo "signoff: layout failed"; status=1; }; \
-	wait $$grade || { tail -n 20 $(SIGNOFF_LOGS)/grade_layout.log; echo "signoff: grade-layout failed"; status=1; }; \
+	wait $$grade || { tail -n 20 $(SIGNOFF_LOGS)/grade_layout.log $(SIGNOFF_LOGS)/spare_layout.log; \
+	    echo "signoff: grade-layout or spare-layout failed"; status=1; }; \
 	[ $$status -eq 0 ] || exit 1; \
 	$(MAKE) --no-print-directory eco-layout > $(SIGNOFF_LOGS)/eco_layout.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory grade-handoff > $(SIGNOFF_LOGS)/grade_handoff.log 2>&1 & grade=$$!; \
+	{ $(MAKE) --no-print-directory grade-handoff > $(SIGNOFF_LOGS)/grade_handoff.log 2>&1 \
+	    && $(MAKE) --no-print-directory spare-handoff > $(SIGNOFF_LOGS)/spare_handoff.log 2>&1; } & grade=$$!; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff failed"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	{ failed=0; for check in $(OWN_CHECKS); do \
@@ -102,11 +111,16 @@ signoff:
 	wait $$own || status=1; \
 	cat $(SIGNOFF_LOGS)/own_checks.log; \
 	$(MAKE) --no-print-directory eco-checks > $(SIGNOFF_LOGS)/eco_checks.log 2>&1 & eco=$$!; \
-	wait $$grade || { tail -n 20 $(SIGNOFF_LOGS)/grade_handoff.log; echo "signoff: grade-handoff failed"; status=1; }; \
+	wait $$grade || { tail -n 20 $(SIGNOFF_LOGS)/grade_handoff.log $(SIGNOFF_LOGS)/spare_handoff.log; \
+	    echo "signoff: grade-handoff or spare-handoff failed"; status=1; }; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$eco || status=1; \
 	cat $(SIGNOFF_LOGS)/eco_checks.log; \
-	$(MAKE) --no-print-directory grade-checks || { echo "signoff: grade-checks failed"; status=1; }; \
+	$(MAKE) --no-print-directory grade-checks > $(SIGNOFF_LOGS)/grade_checks.log 2>&1 & grade=$$!; \
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$grade || status=1; \
+	cat $(SIGNOFF_LOGS)/grade_checks.log; \
+	$(MAKE) --no-print-directory spare-checks || { echo "signoff: spare-checks failed"; status=1; }; \
 	exit $$status
 
 # ================================================================
@@ -114,4 +128,4 @@ signoff:
 # ================================================================
 
 clean:
-	rm -rf build/synth build/equiv build/pnr build/kit build/signoff build/1ghz
+	rm -rf build/synth build/equiv build/pnr build/kit build/signoff build/1ghz build/1ghz_spare

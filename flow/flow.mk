@@ -41,8 +41,10 @@ endef
 # ==================================================================
 
 KIT_RULES     := $(FLOW_KIT)/rules.tcl
-# A grade's block files build on the release's, so both are inputs.
-BLOCK_FILES    = $(sort $(BLOCK_DIR)/$(1) flow/$(FLOW_DESIGN)/$(1))
+# A grade's block files build on the release's, and a base block's on
+# those of the blocks named in FLOW_BASE_BLOCKS, so all are inputs.
+FLOW_BASE_BLOCKS ?=
+BLOCK_FILES    = $(sort $(BLOCK_DIR)/$(1) $(foreach base,$(FLOW_BASE_BLOCKS),flow/$(base)/$(1)) flow/$(FLOW_DESIGN)/$(1))
 SETUP_FILES   := $(call BLOCK_FILES,setup.tcl) flow/lib/read_kit.tcl
 STAGE_FILES   := $(SETUP_FILES) flow/lib/open_stage.tcl $(KIT_RULES) $(FLOW_SDC)
 
@@ -74,7 +76,16 @@ $(FLOW_RESULTS)/2_2_global_place.odb: $(FLOW_RESULTS)/2_1_scan.odb $(STAGE_FILES
     flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/scan_enable_tree.tcl
 	$(call run_stage,global_place)
 
-$(FLOW_RESULTS)/2_3_repair_design.odb: $(FLOW_RESULTS)/2_2_global_place.odb $(STAGE_FILES) \
+# A block with a spare-cell base (FLOW_SPARES = 1) creates its spares
+# after global placement, in a stage of their own.
+FLOW_SPARES   ?= 0
+PLACED_STAGE  := $(if $(filter 1,$(FLOW_SPARES)),2_2_spares,2_2_global_place)
+export FLOW_PLACED_STAGE = $(PLACED_STAGE)
+
+$(FLOW_RESULTS)/2_2_spares.odb: $(FLOW_RESULTS)/2_2_global_place.odb $(STAGE_FILES) flow/lib/spares.tcl
+	$(call run_stage,spares)
+
+$(FLOW_RESULTS)/2_3_repair_design.odb: $(FLOW_RESULTS)/$(PLACED_STAGE).odb $(STAGE_FILES) \
     flow/lib/repair_design.tcl
 	$(call run_stage,repair_design)
 

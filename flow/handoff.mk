@@ -39,7 +39,9 @@ HANDOFF_SDCS        := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(FLOW
 
 HANDOFF_VIEWS       := $(addprefix $(HANDOFF_DIR)/$(FLOW_DESIGN),.gds .lef .v .physical.v .spef) $(HANDOFF_LIBS) \
                        $(HANDOFF_SDCS)
-HANDOFF_REPORTS     := $(HANDOFF_RULES) $(HANDOFF_DIR)/$(FLOW_DESIGN).clocks.rpt
+# A layout may add reports of its own, built by rules of its own.
+HANDOFF_EXTRA_REPORTS ?=
+HANDOFF_REPORTS     := $(HANDOFF_RULES) $(HANDOFF_DIR)/$(FLOW_DESIGN).clocks.rpt $(HANDOFF_EXTRA_REPORTS)
 HANDOFF_CHECKED     := $(HANDOFF_WORK)/lef.checked \
                        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/liberty.$(corner).checked) \
                        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc.$(mode).checked)
@@ -319,11 +321,12 @@ check-liberty-corner:
 # sign-off proves each equal to the one in build/handoff.
 VIEWS_DIR           := views
 VIEWS_COMMITTED     := $(VIEWS_DIR)/$(FLOW_DESIGN).lef \
-                       $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN).$(corner).lib)
+                       $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN).$(corner).lib) \
+                       $(addprefix $(VIEWS_DIR)/,$(notdir $(HANDOFF_EXTRA_REPORTS)))
 
 views-update: handoff
 	@mkdir -p $(VIEWS_DIR)
-	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(VIEWS_DIR)/
+	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_EXTRA_REPORTS) $(VIEWS_DIR)/
 	@git status --short $(VIEWS_COMMITTED)
 
 # ==================================================================

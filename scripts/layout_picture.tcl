@@ -109,6 +109,28 @@ if {[info exists ::env(PICTURE_REGIONS)]} {
   }
 }
 
+# Spare-cell clusters, one filled box over the cells of each, with a
+# margin of 1 um so that they show at the documents' scale
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_\d+)_} [$inst getName] -> cluster]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[dict exists $clusters $cluster]} {
+    lassign [dict get $clusters $cluster] x0 y0 x1 y1
+    set extent [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+  dict set clusters $cluster $extent
+}
+dict for {cluster extent} $clusters {
+  lassign $extent x0 y0 x1 y1
+  lappend lines "stroke none" "fill #ff40ff" "rectangle [picture_box [expr {$x0 / double($dbu) - 1.0}] \
+    [expr {$y0 / double($dbu) - 1.0}] [expr {$x1 / double($dbu) + 1.0}] [expr {$y1 / double($dbu) + 1.0}]]"
+}
+
 set handle [open $::env(PICTURE_OVERLAY) w]
 puts $handle [join $lines \n]
 close $handle

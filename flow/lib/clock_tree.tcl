@@ -46,6 +46,15 @@ set_dont_touch [get_cells $trunk_instances]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $trunk_buffer \
   -sink_clustering_size $clock_leaf_fanout -max_skew $clock_max_skew -apply_ndr none
 
+# Spare flops are left free until their leaves stand, and are kept out
+# of repair from here on. Free, they have no timing path, and repair
+# took every one to its RVT twin, which a fix made in metal cannot undo.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # ------------------------------------------------------------------
 # SRAM clocks from the nearest trunk tap
 # ------------------------------------------------------------------

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------
 
 source flow/$::env(FLOW_BLOCK)/setup.tcl
-set previous_stage 2_2_global_place
+set previous_stage [expr {[info exists ::env(FLOW_PLACED_STAGE)] ? $::env(FLOW_PLACED_STAGE) : "2_2_global_place"}]
 source flow/lib/open_stage.tcl
 
 # Every port that switches gets a buffer of its own, so no port pin
