@@ -59,7 +59,7 @@ spare-early: grade-source
 
 # The spare report and the checks that name spares
 include flow/spare_report.mk
--include flow/spare_checks.mk
+include flow/spare_checks.mk
 
 # ==================================================================
 # Hand-off
@@ -86,7 +86,7 @@ spare-abstract:
 SPARE_NETLISTS := $(GRADE_DIR)/synth/$(TOP).v $(SPARE_PNR)/final.v
 SPARE_CHECKS_LIST := spare-probe-bench spare-reset-sim spare-scan-sim spare-slvt-share spare-check-floorplan \
                      spare-cell-breakdown spare-handoff-checks spare-abstract spare-insertion spare-report \
-                     spare-fault-checks spare-report-probe
+                     spare-fault-checks spare-report-probe spare-margin
 
 .PHONY: spare-checks spare-probe-bench spare-reset-sim spare-slvt-share spare-handoff-checks spare-insertion
 
@@ -131,6 +131,22 @@ spare-insertion:
 	python3 scripts/compare_insertion.py --limit-ps 10 \
 	    --reference $(SPARE_CHECKS)/release_clocks/logs/clock_report.rpt \
 	    --grade $(SPARE_CHECKS)/spare_clocks/logs/clock_report.rpt
+
+# Setup margin at SS per unit and region, which a fix in metal may
+# spend, on the final database with the flow's extracted wires
+SPARE_MARGIN := $(SPARE_CHECKS)/unit_margin.rpt
+
+.PHONY: spare-margin
+
+spare-margin:
+	@mkdir -p $(SPARE_CHECKS)
+	@rm -f $(SPARE_MARGIN)
+	$(GRADE_CLOCKS) FLOW_BLOCK=$(SPARE) FLOW_THREADS=$(SPARE_THREADS) MARGIN_DB=$(SPARE_PNR)/final.odb \
+	    MARGIN_SPEF=$(SPARE_PNR)/final.spef MARGIN_REGIONS=$(SPARE_PNR)/1_floorplan.def MARGIN_REPORT=$(SPARE_MARGIN) \
+	    HANDOFF_TIMER_SETTINGS=$(HANDOFF_TIMER_SETTINGS) timeout 900 taskset -c $(SPARE_CPUS) \
+	    $(PNR_CMD) scripts/unit_margin.tcl > $(SPARE_CHECKS)/unit_margin.log 2>&1 \
+	    || { tail -n 20 $(SPARE_CHECKS)/unit_margin.log; exit 1; }
+	@cat $(SPARE_MARGIN)
 
 # ==================================================================
 # Picture

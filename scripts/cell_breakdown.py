@@ -25,6 +25,13 @@ ADDED = [
 ]
 FILL = re.compile(r"^FILLER_")
 
+# Spare kinds and the function of their masters
+SPARE_KINDS = {"flop": "SDFH", "inv": "INV", "buf": "BUF", "nand2": "NAND2", "nor2": "NOR2",
+               "and2": "AND2", "or2": "OR2", "aoi22": "AOI22", "oai22": "OAI22", "xor2": "XOR2",
+               "xnor2": "XNOR2", "tielo": "TIELO", "tiehi": "TIEHI"}
+SPARE_NAME = re.compile(r"^spare_(\d{3})_([a-z0-9]+)_\d+$")
+SPARE_FLOP_PINS = ("D", "SI", "SE")
+
 
 def plain(name):
     return name.replace("\\", "")
@@ -62,6 +69,45 @@ def placed_instances(path):
     return placed
 
 
+def spare_kind(name, master):
+    match = SPARE_NAME.match(name)
+    if match and match.group(2) in SPARE_KINDS and master.startswith(SPARE_KINDS[match.group(2)] + "x"):
+        return match.group(2)
+    return None
+
+
+# Pins of the spare flops that stand on a net driven by a tie-low cell
+def tied_low_pins(path, placed):
+    tied = set()
+    inside = False
+    pins = []
+    connecting = False
+    connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("NETS")
+                continue
+            if line.startswith("END NETS"):
+                break
+            text = line.strip()
+            if text.startswith("- "):
+                pins = []
+                connecting = True
+                text = text.split(None, 2)[2] if len(text.split(None, 2)) > 2 else ""
+            if connecting:
+                part = re.split(r"(?:^|\s)[+;]", text, maxsplit=1)
+                pins += [(plain(inst), pin) for inst, pin in connection.findall(part[0])]
+                if len(part) > 1:
+                    connecting = False
+                    if any(pin == "L" and placed.get(inst, "").startswith("TIELO") for inst, pin in pins):
+                        tied.update((inst, pin) for inst, pin in pins
+                                    if pin in SPARE_FLOP_PINS and inst.startswith("spare_"))
+    if not inside:
+        sys.exit(f"cell_breakdown: no NETS section in {path}")
+    return tied
+
+
 # Cells and registers that a functional patch adds, by name
 def patch_instances(path):
     cells = {}
@@ -97,6 +143,10 @@ def main():
     patched = {"eco_cells": 0, "eco_registers": 0}
 
     counts = {label: 0 for label, _ in ADDED}
+    spares = {kind: 0 for kind in SPARE_KINDS}
+    unknown_spares = []
+    loose_flops = []
+    tied = None
     kept = 0
     scan = 0
     macros = 0
@@ -113,6 +163,18 @@ def main():
                 scan += 1
         elif FILL.match(name):
             fill += 1
+        elif name.startswith("spare_"):
+            kind = spare_kind(name, master)
+            if kind is None:
+                unknown_spares.append(f"{name} ({master})")
+                continue
+            spares[kind] += 1
+            if kind == "flop":
+                if tied is None:
+                    tied = tied_low_pins(args.def_file, placed)
+                loose = [pin for pin in SPARE_FLOP_PINS if (name, pin) not in tied]
+                if loose:
+                    loose_flops.append(f"{name} ({'/'.join(loose)})")
         else:
             for label, pattern in ADDED:
                 subject = master if label == "tie cells" else name
@@ -133,7 +195,9 @@ def main():
                  ("ECO registers", patched["eco_registers"]),
                  ("  of the patch, not placed", -sum(1 for name in patch if name not in placed))]
     rows += [(label, counts[label]) for label, _ in ADDED]
-    total = kept + sum(patched.values()) + sum(counts.values())
+    rows += [("spare cells", sum(spares.values()))]
+    rows += [(f"  spare {kind}", count) for kind, count in spares.items() if count]
+    total = kept + sum(patched.values()) + sum(counts.values()) + sum(spares.values())
     logic = total - counts["taps and end caps"]
 
     print(f"cell_breakdown: {args.def_file} against {args.synth}"
@@ -145,11 +209,20 @@ def main():
     print(f"{'  without taps and end caps':34s} {logic:9d}")
     print(f"{'SRAM macros':34s} {macros:9d}")
     print(f"{'fill cells (not counted)':34s} {fill:9d}")
+    status = 0
     if unknown:
         print(f"cell_breakdown: FAIL, {len(unknown)} instances of no known origin, for example "
               + ", ".join(unknown[:5]))
-        return 1
-    return 0
+        status = 1
+    if unknown_spares:
+        print(f"cell_breakdown: FAIL, {len(unknown_spares)} spare cells of no known kind, for example "
+              + ", ".join(unknown_spares[:5]))
+        status = 1
+    if loose_flops:
+        print(f"cell_breakdown: FAIL, {len(loose_flops)} spare flops with pins on no tie-low net, for example "
+              + ", ".join(loose_flops[:5]))
+        status = 1
+    return status
 
 
 if __name__ == "__main__":

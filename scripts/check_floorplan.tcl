@@ -19,6 +19,8 @@ set chain_spread       1
 set signal_top_layer   7
 set clock_pin_spread   0.10
 set edge_of_prefix     {gw_ west tr_ east md_ east axi_ north clk_ south rst_ south scan_ south}
+set spare_kinds        {flop SDFH inv INV buf BUF nand2 NAND2 nor2 NOR2 and2 AND2 or2 OR2 aoi22 AOI22
+                        oai22 OAI22 xor2 XOR2 xnor2 XNOR2 tielo TIELO tiehi TIEHI}
 
 # ------------------------------------------------------------------
 # Inputs
@@ -112,6 +114,9 @@ foreach inst [$block getInsts] {
 }
 set stitched 0
 foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set si [$inst findITerm SI]
   if {$si ne "NULL" && [$si getNet] ne "NULL"} {
     set stitched 1
@@ -380,6 +385,74 @@ verdict [expr {$ok && $signal_high <= $signal_top_layer && $trunk_low == 6 && $t
   routing_layers [expr {$ok ? "signals M$signal_low-M$signal_high, trunks M$trunk_low-M$trunk_high, [llength $bad] signal nets above M$signal_top_layer" : "no layer settings in $rules_file"}]
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# A spare is known by its name (spare_NNN_kind_n), and its master must
+# be of the function that the kind names. A spare flop holds D, SI and
+# SE on a net driven by a tie-low cell, and only then is it left out of
+# the chain check below.
+proc is_tie_low {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spare_count    [dict create]
+set spare_clusters [dict create]
+set spare_flops    [dict create]
+set bad {}
+foreach inst $cells {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^spare_([0-9]{3})_([a-z0-9]+)_[0-9]+$} $name -> cluster kind] || ![dict exists $spare_kinds $kind]
+      || ![string match "[dict get $spare_kinds $kind]x*" $master]} {
+    lappend bad "$name ($master) of no known kind"
+    continue
+  }
+  dict incr spare_count $kind
+  dict set spare_clusters $cluster 1
+  if {$kind eq "flop"} {
+    set loose {}
+    foreach pin {D SI SE} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || ![is_tie_low [$iterm getNet]]} {
+        lappend loose $pin
+      }
+    }
+    if {[llength $loose]} {
+      lappend bad "$name [join $loose /] not on a tie-low net"
+    } else {
+      dict set spare_flops $name 1
+    }
+  }
+}
+
+set spare_total 0
+set by_kind {}
+foreach {kind function} $spare_kinds {
+  if {[dict exists $spare_count $kind]} {
+    incr spare_total [dict get $spare_count $kind]
+    lappend by_kind "[dict get $spare_count $kind] $kind"
+  }
+}
+if {$spare_total == 0 && [llength $bad] == 0} {
+  puts [format "NOTE  %-22s %s" spare_cells "none present"]
+} else {
+  verdict [expr {[llength $bad] == 0}] spare_cells [expr {[llength $bad] ? [join [lrange $bad 0 4] ", "] :
+    "$spare_total in [dict size $spare_clusters] clusters ([join $by_kind ", "]), [dict size $spare_flops] flops tied low"}]
+}
+
+# ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
 
@@ -522,7 +595,7 @@ if {!$stitched} {
   }
   set scan_flops 0
   foreach inst $cells {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $spare_flops [$inst getName]]} {
       incr scan_flops
       if {![dict exists $seen [$inst getName]] || [dict get $seen [$inst getName]] != 1} {
         lappend bad "[$inst getName] is on [expr {[dict exists $seen [$inst getName]] ? [dict get $seen [$inst getName]] : 0}] chains"

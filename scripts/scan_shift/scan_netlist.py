@@ -11,6 +11,11 @@ LATCH = re.compile(r"^D[HL]Lx\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\d+\w*|HB\dxp\d+)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^INVx\d+\w*_ASAP7_75t_(R|L|SL)$")
 
+SPARE_KINDS = {"flop": "SDFH", "inv": "INV", "buf": "BUF", "nand2": "NAND2", "nor2": "NOR2",
+               "and2": "AND2", "or2": "OR2", "aoi22": "AOI22", "oai22": "OAI22", "xor2": "XOR2",
+               "xnor2": "XNOR2", "tielo": "TIELO", "tiehi": "TIEHI"}
+SPARE_NAME = re.compile(r"^spare_(\d{3})_([a-z0-9]+)_\d+$")
+
 TOKEN = re.compile(r"""
     (?P<escaped>\\\S+)
   | (?P<name>[A-Za-z_][A-Za-z0-9_$]*)
@@ -371,3 +376,37 @@ def trace_chains(netlist, chains, scan_in="scan_in", scan_out="scan_out"):
     unchained = [i.name for i in netlist.instances if SCAN_FLOP.match(i.master) and i.name not in seen]
     plain = [i.name for i in netlist.instances if PLAIN_FLOP.match(i.master)]
     return results, unchained, plain
+
+
+# ================================================================
+# Spare cells
+# ================================================================
+
+def spare_cells(netlist):
+    """Spare cells by kind, the spare flops held on tie-low nets, and faults."""
+    tie_low = {netlist.find(instance.pins["L"]) for instance in netlist.instances
+               if instance.master.startswith("TIELO") and instance.pins.get("L")}
+    kinds = {}
+    clusters = set()
+    flops = set()
+    faults = []
+    for instance in netlist.instances:
+        if not instance.name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(instance.name)
+        function = SPARE_KINDS.get(match.group(2)) if match else None
+        if function is None or not instance.master.startswith(function + "x"):
+            faults.append(f"{instance.name} ({instance.master}) is a spare of no known kind")
+            continue
+        kind = match.group(2)
+        kinds[kind] = kinds.get(kind, 0) + 1
+        clusters.add(match.group(1))
+        if kind != "flop":
+            continue
+        loose = [f"{pin} on {instance.pins.get(pin) or 'no net'}" for pin in ("D", "SI", "SE")
+                 if instance.pins.get(pin) is None or netlist.find(instance.pins[pin]) not in tie_low]
+        if loose:
+            faults.append(f"spare flop {instance.name} has {', '.join(loose)}, not a tie-low net")
+        else:
+            flops.add(instance.name)
+    return kinds, len(clusters), flops, faults

@@ -223,9 +223,18 @@ def check(args):
         traced, unchained, plain = scan_netlist.trace_chains(netlist, args.chains)
     except scan_netlist.NetlistError as error:
         raise CheckError(str(error))
-    scan_flops = sum(1 for instance in netlist.instances if scan_netlist.SCAN_FLOP.match(instance.master))
+    kinds, clusters, spare_flops, spare_faults = scan_netlist.spare_cells(netlist)
+    unchained = [name for name in unchained if name not in spare_flops]
+    scan_flops = sum(1 for instance in netlist.instances
+                     if scan_netlist.SCAN_FLOP.match(instance.master) and instance.name not in spare_flops)
     print(f"scan-sim {len(netlist.instances)} instances, {scan_flops} scan flops, "
           f"{len(plain)} flops without scan")
+    if kinds or spare_faults:
+        print(f"scan-sim spares {sum(kinds.values())} in {clusters} clusters ("
+              + ", ".join(f"{kinds[kind]} {kind}" for kind in scan_netlist.SPARE_KINDS if kind in kinds) + ")")
+        print(f"scan-sim spare flops {len(spare_flops)} on tie-low nets and on no chain")
+    else:
+        print("scan-sim spares none present")
 
     longest = max([len(chain["flops"]) for chain in traced] + [row[0] for row in reported.values()] +
                   [-(-scan_flops // args.chains)])
@@ -234,7 +243,7 @@ def check(args):
     driven, seen = read_samples(lines, args.chains)
     print(f"scan-sim flushed {len(driven[0])} cycles in {seconds:.1f} s")
 
-    faults = []
+    faults = list(spare_faults)
     rows = []
     for chain in range(args.chains):
         measured = measure(driven[chain], seen[chain], segment)
@@ -288,7 +297,8 @@ def check(args):
     with open(os.path.join(args.out, "scan_sim.json"), "w") as record:
         json.dump({"netlist": netlist_path, "report": report_path, "segment": segment,
                    "seconds": round(seconds, 1), "chains": rows, "faults": faults,
-                   "flops_without_scan": plain}, record, indent=2)
+                   "flops_without_scan": plain, "spares": kinds,
+                   "spare_flops": sorted(spare_flops)}, record, indent=2)
     return faults, lengths
 
 
