@@ -272,10 +272,12 @@ while {1} {
     break
   }
   # A grade that keeps another release's insertion stops the chain at
-  # the first buffer that takes clk_axi past that release's figure. The
-  # final stage brings it back to the figure on extracted wires.
+  # the first buffer that takes clk_axi past that release's figure, and
+  # past a margin where the grade sets one. The final stage brings it
+  # back to the figure on extracted wires.
   if {[info exists clock_axi_target_ps]} {
-    if {1000 * $axi_arrival >= $clock_axi_target_ps} {
+    set axi_margin [expr {[info exists clock_axi_margin_ps] ? $clock_axi_margin_ps : 0}]
+    if {1000 * $axi_arrival >= $clock_axi_target_ps + $axi_margin} {
       break
     }
   } elseif {$core_arrival - $axi_arrival < 0.008} {

@@ -56,3 +56,15 @@ set spare_second_clock_region   north
 # pins, which stays clear of spares.
 set spare_clock_keepout_um         1.5
 set spare_clock_keepout_height_um  8.0
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The clk_axi chain stopped 0.8 ps past release 1.0's figure by the
+# placement estimate, and the routed tree then read 12.6 ps under it,
+# which the final stage cannot take back, since it only speeds the chain
+# up. The estimate has read 1 to 22 ps above the routed tree (release
+# 2.0), so the chain is built 20 ps past the figure, and the final stage
+# swaps it back.
+set clock_axi_margin_ps 20.0
