@@ -26,10 +26,14 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $::env(MARGIN_DB)
+
+# The wires are read again behind the constraints, since the timer
+# prices a load set after the parasitics wrongly until they are.
 read_spef $::env(MARGIN_SPEF)
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+read_spef $::env(MARGIN_SPEF)
 source $::env(HANDOFF_TIMER_SETTINGS)
 
 set block [ord::get_db_block]
