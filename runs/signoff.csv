@@ -39,6 +39,27 @@ umtata_rpi_1ghz,setup_slack_ns,0.045604
 umtata_rpi_1ghz,synth_cells,47105
 umtata_rpi_1ghz,timed_endpoints,48844
 umtata_rpi_1ghz,wire_length_um,393977
+umtata_rpi_1ghz_spare,bench_add_interval_cycles,4
+umtata_rpi_1ghz_spare,bench_cycles,43035
+umtata_rpi_1ghz_spare,bench_retail_interval_cycles,20
+umtata_rpi_1ghz_spare,bench_retail_latency_max_cycles,14
+umtata_rpi_1ghz_spare,bench_retail_latency_min_cycles,14
+umtata_rpi_1ghz_spare,bench_suspend_add_interval_cycles,4
+umtata_rpi_1ghz_spare,bench_suspend_retail_interval_cycles,20
+umtata_rpi_1ghz_spare,cell_area_um2,8522.97
+umtata_rpi_1ghz_spare,core_area_um2,26538.9
+umtata_rpi_1ghz_spare,die_area_um2,27824.9
+umtata_rpi_1ghz_spare,excepted_endpoints,24
+umtata_rpi_1ghz_spare,exceptions,6
+umtata_rpi_1ghz_spare,hold_slack_ns,0.011081
+umtata_rpi_1ghz_spare,max_delays_ns,2.111
+umtata_rpi_1ghz_spare,period_ns,1
+umtata_rpi_1ghz_spare,power_mw,54.0995
+umtata_rpi_1ghz_spare,retail_latency_spread_cycles,0
+umtata_rpi_1ghz_spare,setup_slack_ns,0.05
+umtata_rpi_1ghz_spare,synth_cells,47105
+umtata_rpi_1ghz_spare,timed_endpoints,48844
+umtata_rpi_1ghz_spare,wire_length_um,395097
 umtata_rpi_suspend,bench_add_interval_cycles,4
 umtata_rpi_suspend,bench_cycles,43035
 umtata_rpi_suspend,bench_retail_interval_cycles,20
