@@ -13,8 +13,11 @@ Umtata-RPI Design Review
 The plan was reviewed twice, each time against the requirements and the plan
 alone. The provider suspension of release 1.1 was reviewed once more, against
 the requirements, the specification with the change and the plan, by a
-reviewer with no part in the change, and the 1 GHz speed grade of release
-2.0 once, against the requirements and the plan's section on the grade. Each finding below was shown by a concrete case. The table gives the
+reviewer with no part in the change, the 1 GHz speed grade of release 2.0
+once, against the requirements and the plan's section on the grade, and the
+spare-cell base of release 2.1 once, against the requirements, the plan with
+its section on the base and the project as released. Each finding below was
+shown by a concrete case. The table gives the
 case, its severity, the fix now in the specification, and the test or run that
 covers it. Runs are named as in the run table.
 
@@ -341,3 +344,106 @@ Its findings are listed below.
        in files of their own, and a shared script changed for the grade is
        shown to leave release 1.0's layout unchanged.
      - ``record`` of release 1.0 and 1.1 in the release run of release 2.0
+
+5. Release 2.1 Findings
+=======================
+
+The spare-cell base of the 1 GHz grade was reviewed against the
+requirements, the plan with its section on the base and the project as
+released. The review did not check the release run's time with a fourth
+layout, clock insertion with about 130 more sinks, padding beside fixed
+spares, how the equivalence proof treats spare flops, or tie-cell loads.
+Those are covered by release 2.1's sign-off run, its clock report and its
+rule report. Its findings are listed below, with W6, a fault of the
+detailed route stage found in the review of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - A fix reroutes 20 nets, and the incremental router also moves nearby
+       M7 signal wires and one trunk net. The rule report, base layers, pins
+       and outline all pass, and the fix ships new M6 and M7 masks that were
+       to be reused.
+     - serious
+     - The fix's frozen table also holds M6 to M9 and their vias. Only the
+       changed nets are routed, with the held wiring made special, and their
+       wiring is spliced into the layout (plan, section 16.4, and
+       integration notes, section 11).
+     - The frozen check (layers) of the first metal-only fix. No fix has
+       been made yet, so this cover stands open until then.
+   * - H2
+     - The AXI block holds 281 ``clk_core`` registers (event counters,
+       strobes, counter clear) beside about 217 on ``clk_axi``. A fix that
+       adds a counter-clear bit finds only ``clk_axi`` spare flops within 15
+       um, the nearest ``clk_core`` spare is 24 um away, and a reach rule
+       that ignores clocks passes.
+     - serious
+     - Each cluster in the north region has one ``clk_core`` and one
+       ``clk_axi`` spare flop, and a cluster nearest to a ``clk_axi``
+       register out of reach also takes one. Reach is measured per clock.
+     - ``make spare-report`` (inventory and reach per clock), in release
+       2.1's own checks and hand-off
+   * - H3
+     - About 130 spare scan flops off the chains fail the floorplan check
+       ("on 0 chains") and the scan shift simulation ("scan flops on no
+       chain"), and the cell breakdown fails every spare gate as of no known
+       origin.
+     - serious
+     - The three checks name spares by their prefix and count them on lines
+       of their own, and fail a spare flop whose D, SI or SE is not on a
+       tie net, and a spare of no known kind.
+     - ``make spare-fault-checks``: each check fails on a copy with one
+       spare flop's D on a functional net, and passes on release 2.1
+   * - H4
+     - Functional cells also stand in the open rows east of the south macro
+       row (a cell at (185, 10) is 17.8 um from the east region and 34 um
+       from the band) and at the macro pins in the channels (P1's address
+       buffers near (116, 120) are 39 um from the band), so spreading by
+       cell share fails the reach rule.
+     - serious
+     - Clusters first stand on a grid that reaches every open row within
+       13.5 um of a cluster's centre, channel ends and macro sides included,
+       and more then go by cell share. Reach is checked per gate kind on the
+       final layout.
+     - ``make spare-report`` on release 2.1, and ``make spare-report-probe``
+       (the report fails on a copy without the west region's clusters)
+   * - H5
+     - The legalizer keeps non-members out of the regions, and a spare
+       flop's only neighbours are a tie cell and the clock, so it joins no
+       region. A west cluster at x 20 has its flops legalized east of x
+       59.6, about 58 um from the west registers.
+     - serious
+     - Each spare cell joins the region that it stands in when it is
+       created.
+     - ``make spare-report`` and the floorplan check of release 2.1
+   * - H6
+     - Release 1.1's 8-bit provider compare cost the fill decision 75 ps.
+       Release 2.0 has +46 ps at SS, and the same compare from RVT x1 spares
+       misses by at least 29 ps before detour wiring, with no stage free for
+       a register.
+     - moderate
+     - Spare cells take LVT twins. The run record of release 2.1 gives the
+       setup margin that a fix may use in each unit and region, and the plan
+       states that a fix on the fill decision path has only that slack.
+     - The run record of release 2.1 (margin per unit)
+   * - W6
+     - The detailed route stage moves the loads of a trunk net routed below
+       M6 out of the driver's routing cell, calls the legalizer on the whole
+       placement and routes again only the nets of the moved cells. A
+       neighbour that the legalizer shifts keeps its old wires.
+     - moderate
+     - Every other cell is locked while the moved loads are legalized, and
+       the stage fails if any cell but them changed place. The net that
+       routed low in release 2.0 had its two buffers 1.6 and 1.9 um apart,
+       three routing cells and not one, so no placement rule of the tree
+       builder keeps such a pair apart, and the move stays as the guarded
+       fallback.
+     - The stage seen to fail on a copy with one held neighbour shifted by
+       one site (run W6); releases 1.0 and 2.0 come out byte for byte

@@ -307,3 +307,106 @@ Chain        Flops         Ends
 The chains hold 11,614 scan flops, and the six reset synchronizer flops are
 not in any chain. Resets, scan timing in shift mode, routing over the block
 and the hand-off views are as in sections 3, 4, 7 and 8.
+
+11. Release 2.1
+===============
+
+Release 2.1 is release 2.0 with a spare-cell base, so that a fix after
+the masks are made needs new metal masks only. It takes the place of
+release 2.0 in the chip, with the same clocks (section 10), port budgets,
+outline, pins, pin order, pin layers, reserved tracks and supply pins. Its
+LEF abstract, ``views/umtata_rpi_1ghz_spare/umtata_rpi.lef``, is equal to
+release 1.0's and release 2.0's line for line, since the spares add no pin
+and no metal above the cells' own. Its timing models,
+``views/umtata_rpi_1ghz_spare/umtata_rpi.*.lib``, replace release 2.0's.
+
+11.1 Spare Inventory
+--------------------
+
+The inventory, ``views/umtata_rpi_1ghz_spare/umtata_rpi.spares.rpt``, is
+written by ``make spare-report`` from the final database and handed off
+with the views. It lists every spare by instance name, kind, master, clock
+and region, and gives the reach of each kind in each region. The base has
+72 clusters of 17 cells, 1,224 cells in all (2.19% of the placed standard
+cells), as summed below.
+
+========== ======= ======== ======== ======== ======== ======== =======
+Kind       Master  West     East     North    Band     Channels Total
+========== ======= ======== ======== ======== ======== ======== =======
+flop       SDFHx1  52       12       12       34       34       144
+inv        INVx1   52       12       12       34       34       144
+buf        BUFx3   26       6        6        17       17       72
+nand2      NAND2x1 52       12       12       34       34       144
+nor2       NOR2x1  52       12       12       34       34       144
+and2       AND2x2  26       6        6        17       17       72
+or2        OR2x2   26       6        6        17       17       72
+aoi22      AOI22x1 26       6        6        17       17       72
+oai22      OAI22x1 26       6        6        17       17       72
+xor2       XOR2x2  26       6        6        17       17       72
+xnor2      XNOR2x2 26       6        6        17       17       72
+tielo      TIELOx1 26       6        6        17       17       72
+tiehi      TIEHIx1 26       6        6        17       17       72
+========== ======= ======== ======== ======== ======== ======== =======
+
+Every master is the LVT twin (``_ASAP7_75t_L``). The six spare flops on
+``clk_axi`` stand in the north region, one in each of its clusters, and
+every other spare flop is on ``clk_core``. Each spare flop hangs on a leaf
+of the ungated tree of its clock. Its D, SI and SE are on its cluster's
+tie-low net, its QN is open, and it is on no scan chain. Every spare gate
+input is on its cluster's tie net (``spare_NNN_low`` or ``spare_NNN_high``)
+and every spare output is open. Every functional cell lies within 15 um of
+a spare of each gate kind (at most 14.5 um), and every functional register
+within 15 um of a spare flop on its own clock (at most 13.0 um).
+
+11.2 A Fix in Metal
+-------------------
+
+A fix on release 2.1 keeps every cell and fill cell where it stands and
+changes wires and vias on M1 to M5 only, so the base layers and the masks
+of M6 to M9 and their vias are reused. It is made as follows.
+
+1. The changed logic is mapped onto spares within reach of the cells that
+   it joins. A spare gate input is lifted from its tie net, and a spare flop
+   is stitched into its chain by metal, within one flop of the others.
+2. In a scratch session from the final DEF, every net but the changed ones
+   is made special, with its shapes as special wires, so the router keeps
+   them. Only the changed nets are routed, and their wiring is spliced into
+   the layout. An incremental route of the whole layout would also move
+   neighbouring wires and the clock trunks.
+3. The fix's sign-off configuration holds in its frozen table the base
+   layers, pins, pin order and outline against release 2.1's final layout,
+   and lists M6 to M9 and their vias as held layers.
+
+A fix on the fill decision path (pool SRAM read data to the engine's
+remaining quantity) has no stage to spare, so its spare gates and detour
+wiring must fit in that path's setup slack at SS. The margin of each unit
+and region is given in the run record of release 2.1, section 5.
+
+11.3 Clocks, Power and Scan
+---------------------------
+
+The chip's tree stays balanced to release 1.0's insertion. The mean
+insertion at the port registers of release 2.1, with its spare flops among
+the sinks, is given below against release 1.0's (run Q4, ``make
+spare-insertion``).
+
+======== ========= =========== =========== ========
+Corner   Clock     Release 1.0 Release 2.1 Change
+======== ========= =========== =========== ========
+SS       clk_core  386.0 ps    379.9 ps    -6.1 ps
+SS       clk_axi   376.7 ps    377.0 ps    +0.3 ps
+TT       clk_core  270.8 ps    269.6 ps    -1.2 ps
+TT       clk_axi   267.3 ps    269.0 ps    +1.7 ps
+FF       clk_core  205.0 ps    206.4 ps    +1.4 ps
+FF       clk_axi   203.4 ps    205.6 ps    +2.2 ps
+======== ========= =========== =========== ========
+
+The block's power on the sign-off workload is 54.1 mW at the typical
+corner, and its static drop is 1.80% of the supply on VDD and 1.64% on
+VSS, with every M9 strap held at the supply and 1.5 mW taken for each SRAM
+(run Q5). Both figures rest on the typical-only SRAM view and are
+estimates. Release 2.0 drew 53.9 mW with the same drop.
+
+The scan chains are release 2.0's (section 10): the chains are stitched
+after global placement, before the spares are created, and hold the same
+11,614 scan flops in the same order. The 144 spare flops are on no chain.

@@ -736,3 +736,127 @@ brings the mean ``clk_core`` insertion nearer release 1.0's. The
 
 The grade's figures are those of its release run, given in the run record
 of the 1 GHz grade and in the README.
+
+16. Release 2.1: Spare-Cell Base of the 1 GHz Grade
+===================================================
+
+Release 2.1 is release 2.0 with spare cells in its base layers, so that a
+fix after the masks are made can be done by changing metal alone. Its RTL,
+testbench, run list, clocks, port budgets and limits are release 2.0's, and
+it takes release 2.0's place in the chip. It is laid out anew from the
+grade's synthesized netlist with the grade's flow. The spares are created
+after global placement, so the clock trees, the repairs and the router see
+them from the start. The settings stand in ``flow/umtata_rpi_1ghz_spare/``,
+which sources the grade's files, and release 2.0 builds as before with its
+final layout unchanged.
+
+16.1 Spare Clusters
+-------------------
+
+Each cluster holds the cells that the likely fixes need: a gating term on
+a valid or ready, a compare bit, a select, a register bit and a polarity
+change. The cells below stand in two abutting rows, with the two flops one
+row above and one row below.
+
+=========== ======= =========================== ======================
+Kind        Cells   Master                      Inputs
+=========== ======= =========================== ======================
+flop        2       SDFHx1_ASAP7_75t_L          D, SI, SE tied low
+inv         2       INVx1_ASAP7_75t_L           tied low
+buf         1       BUFx3_ASAP7_75t_L           tied low
+nand2       2       NAND2x1_ASAP7_75t_L         tied high
+nor2        2       NOR2x1_ASAP7_75t_L          tied low
+and2        1       AND2x2_ASAP7_75t_L          tied high
+or2         1       OR2x2_ASAP7_75t_L           tied low
+aoi22       1       AOI22x1_ASAP7_75t_L         tied high
+oai22       1       OAI22x1_ASAP7_75t_L         tied low
+xor2        1       XOR2x2_ASAP7_75t_L          tied high
+xnor2       1       XNOR2x2_ASAP7_75t_L         tied low
+tielo       1       TIELOx1_ASAP7_75t_L         net ``spare_NNN_low``
+tiehi       1       TIEHIx1_ASAP7_75t_L         net ``spare_NNN_high``
+=========== ======= =========================== ======================
+
+Every spare takes the LVT twin of the drive strength that the block uses
+most for its function when the spares are created, because a metal-only
+fix can neither resize a cell nor change its threshold voltage. No cell of
+the dont-use list is taken. Every spare input is tied to its own cluster's
+tie cells and every spare output is left open. The flops hold 0 in both
+modes and are on no scan chain. A fix that uses one stitches it into its
+chain by metal, within one flop of the others. Every spare cell and tie
+net is named ``spare_NNN_`` with NNN the cluster's number.
+
+Each flop is clocked from the start by a leaf of the tree that serves its
+place, on the ungated tree of its clock, so a fix never touches a trunk or
+the tree's balance. Both flops of a cluster are on ``clk_core``, except in
+the AXI block's region (north), whose registers are of both clocks, where
+the second flop is on ``clk_axi``. A cluster elsewhere that is the nearest
+to a ``clk_axi`` register out of reach of every ``clk_axi`` spare flop
+also takes a ``clk_axi`` flop. The spare flops count in the trees' sinks,
+skew and insertion. The trees are built as in section 15.3, except that
+the ``clk_axi`` chain is built until its estimated insertion is 20 ps past
+release 1.0's figure, so that the final stage can always trim it back on
+the extracted wires.
+
+16.2 Spread
+-----------
+
+Every functional cell must lie within 15 um of a spare of each gate kind,
+and every functional register within 15 um of a spare flop on its own
+clock. The cells of a cluster lie within 1.5 um of its centre, so the
+cluster centres are spread to reach every open row within 13.5 um.
+
+1. A triangular grid of 13.5 um reach (23.4 um between points, 20.3 um
+   between rows) is laid over the core. Each grid point moves to the
+   nearest legal place beside the nearest open-row sample, and a point with
+   no open row within half a spacing lies over a macro and is dropped.
+2. Open-row samples still beyond 13.5 um of every cluster, at the channel
+   ends beside the macro pins, the rows east of the macro rows and the core
+   edges, get clusters of their own, each where it reaches the most of them.
+3. A tenth more clusters go where the logic is dense, shared among the
+   regions in proportion to their placed cells, each to the place of its
+   region with the most placed cells within reach for each cluster already
+   there.
+
+A legal place is two free rows, clear of tap cells and of the columns
+above the clock pins where the clock root and the ``clk_axi`` chain stand,
+with a free row above and below for the flops. A cluster stands wholly
+inside one placement region or wholly outside all of them.
+
+16.3 Placement Status
+---------------------
+
+Each spare cell joins the placement region that it stands in when it is
+created, so the legalizer keeps it there. The spare gates and tie cells
+are placed and fixed at once, and are kept out of repair (no sizing,
+buffering or removal), as are their tie nets. The spare flops are left
+free for the tree builder, which cannot take a fixed flop. Once their
+leaves stand they are kept out of repair as well, since repair took every
+free spare flop, which has no timing path, to its RVT twin. Padding and
+the rule report apply to spares as to any cell. Each gate with five or more
+signal pins stands inside its cluster's row with a free site on each side.
+
+16.4 Fixes in Metal
+-------------------
+
+A metal-only fix keeps every cell and fill cell where it stands and
+changes wires and vias on M1 to M5 only. M6 to M9 (clock trunks, reserved
+tracks, straps and mesh) and the vias between them are held, so their masks
+are reused. The router moves neighbouring wires and trunks when it routes
+incrementally, so a fix routes only its changed nets, from a scratch copy
+of the final DEF in which every other net is made special with its shapes
+as special wires, and splices their wiring into the layout. The fix's
+sign-off configuration keeps in its frozen table the base layers, pins, pin
+order and outline against release 2.1's final layout, and lists M6 to M9
+and their vias as held layers.
+
+The fill decision path (pool SRAM read data to the engine's remaining
+quantity) has no stage to spare, so a fix on it has only release 2.1's
+setup slack at SS for the spare gates and their detour wiring. The margin
+that a fix may use in each unit and region is given in the run record of
+release 2.1.
+
+16.5 Results
+------------
+
+The figures of release 2.1 are those of its sign-off runs, given in the run
+record of the spare-cell base and in the README.

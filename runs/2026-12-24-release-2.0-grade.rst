@@ -83,8 +83,10 @@ K2's rule report found one trunk net with 2.988 um of M1 to M3::
             clknet_2_0__f_clk_core_trunk_3_0: 2.988 um on M1,M2,M3 at (7.740 22.050), 2 pins
 
 Its driver and its one load, a leaf buffer, stood 1.6 um apart in x and
-1.9 um in y, inside one global routing cell, where the router may join two
-pins on any layer within their access guides. K3 finds such nets after
+1.9 um in y, close enough for the router to join the two pins on lower
+metal. (This record first said that they stood inside one global routing
+cell. The router's cells are 0.57 um square, so the two stood three cells
+apart; see the run record of release 2.1, run W6.) K3 finds such nets after
 detailed routing by their wire below M6 beyond 1 um a pin, moves their
 loads 80 sites away from the driver, and routes the touched nets again.
 Moving that one buffer by 4.32 um gave 0 runs off M6 and M7. Release 1.0's

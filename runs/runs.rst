@@ -469,3 +469,62 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - 8,385
      - release 2.0 at 1 GHz, section 7
+   * - Q1
+     - release 2.1: spares after global placement, to GDS with the
+       grade's flow; spare flops taken to RVT by repair
+     - +0.044
+     - 0.000
+     - +0.013
+     - --
+     - 0
+     - --
+     - release 2.1 spare base, section 2
+   * - Q2
+     - Q1 with every other cell held around the trunk-load move
+     - +0.044
+     - 0.000
+     - +0.013
+     - --
+     - 0
+     - --
+     - release 2.1 spare base, section 2
+   * - W6
+     - Q2's detailed route stage on a copy with one held neighbour
+       shifted by one site: the stage fails
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release 2.1 spare base, section 4
+   * - Q3
+     - spare flops kept out of repair once their leaves stand: LVT
+       kept; ``clk_axi`` insertion 12.4 ps under release 1.0's at SS
+     - +0.071
+     - 0.000
+     - +0.014
+     - 0
+     - 0
+     - 8,680
+     - release 2.1 spare base, section 2
+   * - Q4
+     - ``clk_axi`` chain built 20 ps past release 1.0's insertion and
+       trimmed on extracted wires: +0.3 ps at SS
+     - +0.051
+     - 0.000
+     - +0.013
+     - 0
+     - 0
+     - 8,635
+     - release 2.1 spare base, section 2
+   * - Q5
+     - sign-off of Q4 with ``--record``: SIGNOFF PASS for
+       release 2.1, 31 passed; own checks of release 2.1 passed
+     - +0.050
+     - 0.000
+     - +0.011
+     - 0
+     - 0
+     - 8,523
+     - release 2.1 spare base, section 6

@@ -8,28 +8,123 @@ execution size, with a fixed latency of 14 cycles. Since release 1.1 the
 exchange can suspend one liquidity provider at a time: the provider's adds
 are rejected and retail orders skip its resting orders, which stay in the
 book. It is one flat block, `umtata_rpi`, in ASAP7, with ten 256x64 SRAM
-macros, in three releases. Release 1.0 closes at 900 MHz, release 1.1 is
-the suspension ECO on release 1.0's routed layout, and release 2.0 is
-release 1.1's function at 1 GHz, laid out anew from synthesis, which takes
-the place of the other two in the chip. Release 2.0 has 47,105 synthesized
-standard cells (54,700 placed with scan, clock trees, repair and port
-buffers, 58,500 with taps and end caps).
+macros, in four releases. Release 1.0 closes at 900 MHz, release 1.1 is
+the suspension ECO on release 1.0's routed layout, release 2.0 is release
+1.1's function at 1 GHz, laid out anew from synthesis, and release 2.1 is
+release 2.0 laid out again with a base of spare cells, so that a later fix
+needs new metal masks only. Releases 2.0 and 2.1 take the place of the
+other two in the chip. Release 2.1 has 47,105 synthesized standard cells
+(55,800 placed with scan, clock trees, repair, port buffers and 1,224 spare
+cells, 59,700 with taps and end caps).
 
-![Routed layout of release 2.0](doc/images/layout_1ghz.png)
+![Routed layout of release 2.1](doc/images/layout_1ghz_spare.png)
 
-The picture is the routed block of release 2.0 from run K6 (Run Record:
-Release 2.0 at 1 GHz), drawn by `scripts/layout_picture.tcl` and scaled
-down by `make grade-doc-picture`. Wires and fill cells are hidden, the ten
-macros are outlined in yellow with their names from the plan's macro table
-(L0 to L7 for the level tables, P0 and P1 for the pool banks), and the
-three placement regions of the floorplan in blue. The pool's flop arrays
-fill the west region, the walk logic and fill decisions stand in the band
-between the macro rows, the output queues fill the east region and the
-AXI4-Lite block the north one (Umtata-RPI Block Plan, section 6). Release
-2.0 keeps release 1.0's outline, macro rows and pins, and its cells are
-placed anew.
+The picture is the routed block of release 2.1 from run Q4 (Run Record:
+Release 2.1, Spare-Cell Base), drawn by `scripts/layout_picture.tcl` and
+scaled down by `make spare-doc-picture`. Wires and fill cells are hidden,
+the ten macros are outlined in yellow with their names from the plan's
+macro table (L0 to L7 for the level tables, P0 and P1 for the pool banks),
+the three placement regions of the floorplan in blue, and the 72 spare
+clusters are drawn as magenta boxes. The pool's flop arrays fill the west
+region, the walk logic and fill decisions stand in the band between the
+macro rows, the output queues fill the east region and the AXI4-Lite block
+the north one (Umtata-RPI Block Plan, section 6). Releases 2.0 and 2.1 keep
+release 1.0's outline, macro rows and pins, and their cells are placed
+anew.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with a base of spare cells, laid out anew from
+the grade's synthesized netlist with the grade's flow and the settings of
+`flow/umtata_rpi_1ghz_spare/`, in `build/1ghz_spare/` (Umtata-RPI Block
+Plan, section 16). Its RTL, testbench, run list, clocks, port budgets and
+limits are release 2.0's, and it takes release 2.0's place in the chip. The
+spares are created after global placement by `flow/lib/spares.tcl`, which
+finds the rows, regions, tap cells and clock ports by query, so the clock
+trees, the repairs and the router see them from the start. Release 2.0's
+final layout comes out byte for byte as before. The configuration
+`signoff/umtata_rpi_1ghz_spare.toml` includes the specification's limits of
+the grade unchanged, runs the patched testbench and release 1.1's run list
+at the grade's periods, proves the final netlist with its spares against
+the grade's synthesized netlist and the patched RTL, holds release 1.0's
+pins, pin order and outline in its frozen table, and plants the two probe
+testbench faults.
+
+The base has 72 clusters of 15 LVT cells and two tie cells each, 1,224
+cells, 2.19% of the placed standard cells. Each cluster has two SDFH flops,
+two inverters, a buffer, two NAND2, two NOR2, an AND2, an OR2, an AOI22,
+an OAI22, an XOR2 and an XNOR2, every input tied and every output open.
+The flops hold 0, are on no scan chain and hang on leaves of the ungated
+trees, one of each clock in the six clusters of the AXI block's region and
+both on `clk_core` elsewhere. Every functional cell lies within 14.5 um of
+a spare of each gate kind and every functional register within 13.0 um of
+a spare flop on its clock. The inventory and reach are handed off in
+`views/umtata_rpi_1ghz_spare/umtata_rpi.spares.rpt`, and a fix in metal
+is made as the integration notes give (Umtata-RPI Integration Notes,
+section 11).
+
+Release 2.1 is signed off alone, and is not yet declared. The record run
+Q5 (`signoff run signoff/umtata_rpi_1ghz_spare.toml --record` on the
+layout of run Q4) gave SIGNOFF PASS with 31 checks passed, and recorded
+release 2.1 alone: the rows of releases 1.0, 1.1 and 2.0 in
+`runs/signoff.csv` were not recorded again. Every own check of release
+2.1 passed on the same database (`make spare-checks`, 13 checks). The
+release run, `make signoff` in a clean clone beside the checkout, which
+rebuilds and signs off all four configurations, has not been run yet for
+release 2.1; the release is declared by its commit once that run passes.
+
+The table gives each target against the figure of the record run Q5 on
+the layout of run Q4, with the run or check that gave it.
+
+| Target | Required | Release 2.1 | From |
+|---|---|---|---|
+| Clock | 1,000 MHz at SS, 0.63 V, 100 C with OCV | setup +50 ps (SS), hold +11 ps (FF) | Q5 `slack` |
+| Port budgets | gw 500, tr 445, md 555, axi 1,100 ps | held by sign-off | Q5 `sdc`, `slack` |
+| Retail throughput | one order every 20 cycles (20 ns) | 20 cycles, also with a provider suspended | Q5 `bench` |
+| Add and cancel throughput | one every 4 cycles | 4 cycles | Q5 `bench` |
+| Retail latency | equal for every order, at most 14 | 14 in every run, spread 0 | Q5 `goals` |
+| Outline and pins | release 1.0's, die at most 27,830 um2 | 222.1 x 125.3 um, 27,825 um2; 0 changes of pins, order and outline | Q5 `frozen`, `goals` |
+| LEF abstract | equal to release 1.0's | equal line for line; no implant layer added | `make spare-abstract` |
+| Clock insertion at the port registers | release 1.0's within 10 ps at SS, spare flops in the trees | `clk_core` -6.1 ps, `clk_axi` +0.3 ps at SS (TT and FF in the integration notes) | `make spare-insertion`, Q4 |
+| SLVT share | at most 32% of cells | 0% | `make spare-slvt-share` |
+| Static IR drop | 2% per rail, 1.5 mW per SRAM | 1.80% VDD, 1.64% VSS (estimate) | Q5 `ir` |
+| Power on the workload | | 54.1 mW at TT (estimate) | Q5 `power` |
+| Rule report | trunks on M6 and M7, reserved tracks free, padding, spares included | pass: 0 runs off M6-M7 on 148 trunk nets, 0 of 47,036 shapes on reserved tracks, 30,171 cells padded | `make spare-handoff` |
+| Scan | eight chains within one flop, spare flops off the chains | 1,451 to 1,452 flops, 144 spare flops tied low | `make spare-scan-sim`, `make spare-check-floorplan` |
+| Spare base | about 2% of placed cells, LVT, every functional cell and register within 15 um of a spare of each kind and clock | 72 clusters, 1,224 cells (2.19%); reach at most 14.5 um (gates), 13.0 um (flops) | `make spare-report` |
+| DRC and LVS | no error beyond a stock block's | pass (60 sampled windows of 299, seed 0) | Q5 `drc`, `lvs` |
+| Equivalence | final netlist with its spares against the grade's synthesized netlist and the RTL | pass | Q5 `equiv`, `rtl` |
+| Timing models | within 15 ps of the block | within 6 ps below the block at SS, TT and FF | hand-off Liberty check |
+
+What is open or rests on less than a full check for release 2.1 is listed
+below.
+
+- The release run of release 2.1 has not been run (see above).
+- Coverage and the mutant check repeat release 2.0's: 100% of lines,
+  99.7% of branches, 28 of 30 and 18 of 20 mutants caught, with release
+  1.0's four survivors. Two are caught by the probe testbench faults, which
+  the configuration plants, and two change no behaviour that the
+  specification defines (the reset value of `rresp` and an idle step bit).
+- The port skew at SS on `clk_core` is 36.6 ps (limit 50 ps), against
+  21.8 ps in release 2.0, and its cause was not traced.
+- DRC is sampled (60 of 299 windows, seed 0, 41,196 markers in 15 rules
+  that stock blocks break too). LVS extracts no device and takes the SRAMs
+  as black boxes. Power, drop and the paths through the SRAMs rest on the
+  typical-only SRAM view and are estimates.
+- The cover of review finding H1 (the frozen check of M6 to M9 in a fix) is
+  the frozen check of the first metal-only fix, and no fix has been made.
+- Reach is the distance between instance centres, not a routed length, and
+  no fix was timed on the base. The setup margin per unit (run record,
+  section 5) is the flow's figure.
+- The own checks find spares by their name prefix and take any net driven
+  by a TIELO cell as a tie-low net.
+- The open weaknesses of release 1.1's testbench, listed under release 1.1,
+  hold for release 2.1, which runs the same testbench.
 
 ## Release 2.0
+
+The routed block of release 2.0 (run K6) is drawn in
+`doc/images/layout_1ghz.png` by `make grade-doc-picture`.
 
 Release 2.0 is release 1.1's RTL, as the build makes it from release 1.0's
 RTL and the patch of release 1.1, at `clk_core` 1,000 MHz and `clk_axi`
@@ -285,17 +380,22 @@ project's own floorplan, reset, scan and SLVT checks. For release 2.0 it
 compares the committed design description with a fresh one from its
 generator, runs the lock, design and bench checks of its configuration
 (the bench at 1 GHz), and synthesizes, places, proves and early-checks the
-grade with its own flow. The steps run in five lanes side by side.
-From a clean clone of e4538d8 with an empty HOME it passed all 19 steps
-in 22 minutes 22 seconds (run C5), on a machine that was running the
-sign-off run K7 at the same time. The longest lane was release 1.0's
-function checks, 1,341 s, against 850 s on an idle machine in run C4. The
-grade's lane took 986 s, most of it in its early sign-off (540 s), so it is
-not the longest (Run Record: Release 2.0 at 1 GHz, section 6).
+grade with its own flow. For release 2.1 it places the grade's synthesized
+netlist with the spare cells, runs the floorplan check on that placement
+(spares included) and runs the early sign-off of release 2.1's
+configuration on it. The steps run in five lanes side by side, and the
+grade's placement and release 2.1's run side by side within the grade's
+lane. @@CIRUN@@
 
-Only `make signoff` routes the grade, builds its hand-off and runs its
-whole sign-off, with coverage, mutants, gate-level simulation, timing,
-drop, DRC, LVS, faults and record, and its own checks.
+The table gives what CI runs for each release and what only `make signoff`
+runs.
+
+| Release | CI (`bash .ci/run`) | Only `make signoff` |
+|---|---|---|
+| 1.0 | lock, design, bench, coverage, mutants, probe testbench; synthesis, placement, equivalence of the placed netlist, early sign-off; floorplan, reset, scan and SLVT checks | routing, GDS, hand-off, the whole sign-off run, and the rule, clock, cell breakdown and hand-off checks |
+| 1.1 | lock, design, bench, coverage, mutants, probe testbench of the patched copy | the ECO, its hand-off, sign-off run and own checks |
+| 2.0 | design description, lock, design and bench at 1 GHz; synthesis, placement, equivalence, early sign-off | routing, hand-off, sign-off run and own checks |
+| 2.1 | placement with spares, floorplan check with spares, early sign-off | routing, hand-off with the spare report, sign-off run and own checks (spare report and its probe, the checks seen failing on a spare flop with a functional D, unit margin) |
 
 The main make targets are below.
 
@@ -305,7 +405,7 @@ The main make targets are below.
 | `make place` | floorplan, scan and placement in `build/pnr/` |
 | `make layout` | clock trees, routing, fill and GDS in `build/pnr/` |
 | `make equiv EQUIV_NETLIST=F` | equivalence of a netlist with the RTL |
-| `make signoff` | the layouts, hand-offs, sign-off runs and own checks of release 1.0, release 1.1 and release 2.0 |
+| `make signoff` | the layouts, hand-offs, sign-off runs and own checks of releases 1.0, 1.1, 2.0 and 2.1 |
 | `make handoff` | GDS, netlists, SPEF, SDC, LEF abstract, Liberty, rule and clock reports in `build/handoff/`, with the view checks |
 | `make views-update` | the hand-off, then its LEF and Liberty copied to `views/` |
 | `make check-floorplan`, `make rule-report`, `make clock-report`, `make cell-breakdown` | own layout checks |
@@ -320,6 +420,13 @@ The main make targets are below.
 | `make grade-equiv`, `make grade-early` | equivalence of the grade's placed netlist and its early sign-off |
 | `make grade-handoff`, `make grade-views-update` | the hand-off of release 2.0 in `build/1ghz/handoff/`, and its LEF and Liberty copied to `views/umtata_rpi_1ghz/` |
 | `make grade-checks` | the own checks of release 2.0, with `grade-abstract` (abstract against release 1.0's) and `grade-insertion` (insertion against release 1.0's at SS, TT and FF) |
+| `make spare-place`, `make spare-layout` | placement with spares and the whole layout of release 2.1 in `build/1ghz_spare/`, on the grade's synthesis |
+| `make spare-early`, `make spare-check-placement` | release 2.1's early sign-off and floorplan check on its placement |
+| `make spare-handoff`, `make spare-views-update` | the hand-off of release 2.1 with its spare report, and its LEF, Liberty and spare report copied to `views/umtata_rpi_1ghz_spare/` |
+| `make spare-report`, `make spare-report-probe` | spare inventory and reach from the final layout, and the report seen to fail on a copy without the west region's clusters |
+| `make spare-fault-checks` | the floorplan check, scan simulation and cell breakdown seen to fail on a copy with one spare flop's D on a functional net |
+| `make spare-margin` | setup margin at SS per unit and region, for a fix in metal |
+| `make spare-checks` | every own check of release 2.1 |
 
 ## Tools
 
@@ -338,5 +445,6 @@ taken from `$FLOW_HOME/platforms/asap7`; a run-time copy of its LEF goes to
 - `eco/`: the RTL and testbench change of release 1.1, as patches on the released files.
 - `designs/`: the design description of release 2.0, written by `scripts/grade_design.py`.
 - `flow/umtata_rpi_1ghz/`: the layout settings of release 2.0, on top of the block's.
-- `views/`: the committed LEF abstract and timing models of release 1.0, and of release 2.0 in `views/umtata_rpi_1ghz/`.
+- `flow/umtata_rpi_1ghz_spare/`: the layout settings of release 2.1 with its spare cells, on top of the grade's.
+- `views/`: the committed LEF abstract and timing models of release 1.0, of release 2.0 in `views/umtata_rpi_1ghz/`, and of release 2.1 with its spare inventory in `views/umtata_rpi_1ghz_spare/`.
 - `runs/`: the table of runs and a record of each.
