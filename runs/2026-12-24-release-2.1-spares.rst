@@ -309,11 +309,32 @@ against release 1.0's (section 2), the spare report and its probe, the
 checks seen failing on a spare flop with a functional D, and the unit
 margin.
 
-7. What Failed or Went Unchecked
+7. CI Run C6
+============
+
+CI places release 2.1 in the grade's lane: after the grade's synthesis,
+the grade's placement, equivalence and early check run beside release
+2.1's placement, its floorplan check with spares and its early sign-off.
+Run C6 was ``bash .ci/run`` in a clean clone of 7425fc4 with an empty HOME,
+beside the release run R12, and passed all 22 steps in 1,103 s.
+
+=================== ======= ===================== =======
+Step                Seconds Step                  Seconds
+=================== ======= ===================== =======
+grade-synthesis     14      spare-placement       121
+grade-placement     104     spare-floorplan       51
+grade-equivalence   55      spare-early           463
+grade-early         468     grade-bench (beside)  270
+=================== ======= ===================== =======
+
+The grade's lane took 649 s and release 1.0's function lane 1,102 s, so
+release 2.1's steps add nothing to the time of CI. C6 did not run on an
+idle machine.
+
+8. What Failed or Went Unchecked
 ================================
 
-- The release run of release 2.1, ``make signoff`` in a clean clone with
-  all four configurations, was not run in this work.
+- No run of CI on an idle machine was made for the final commits.
 - The cover of review finding H1 is the frozen check of the first
   metal-only fix; no fix has been made on the base.
 - No fix was timed on the base. The margins of section 5 are the flow's,

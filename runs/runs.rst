@@ -528,3 +528,13 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - 8,523
      - release 2.1 spare base, section 6
+   * - C6
+     - CI, ``.ci/run`` in a clean clone of 7425fc4 beside R12: 22 passed
+       in 18 min 23 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release 2.1 spare base, section 7
