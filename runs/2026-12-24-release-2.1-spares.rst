@@ -331,7 +331,28 @@ The grade's lane took 649 s and release 1.0's function lane 1,102 s, so
 release 2.1's steps add nothing to the time of CI. C6 did not run on an
 idle machine.
 
-8. What Failed or Went Unchecked
+8. Release Run R12
+==================
+
+R12 was ``make signoff SIGNOFF_JOBS=10`` in a clean clone of 7425fc4
+beside the checkout, with an empty HOME, in 3 h 10 min, with CI run C6 beside
+it in its first 18 minutes. It built release 1.0's layout on CPUs 0 to 7,
+and the grade's and then release 2.1's on CPUs 8 to 14, the ECO and the
+hand-offs, and ran the four sign-off runs one at a time, each
+configuration's own checks beside the next one's run::
+
+    SIGNOFF PASS umtata_rpi: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS umtata_rpi_suspend: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS umtata_rpi_1ghz: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS umtata_rpi_1ghz_spare: 32 passed; not applicable: antenna, levels
+    spare-checks: PASS, 13 checks on build/1ghz_spare/pnr
+
+The record checks of releases 1.0, 1.1 and 2.0 passed against their rows
+as they stood, and release 2.1's against the row of Q5. The final DEFs of
+releases 1.0 and 2.0 were byte for byte those of their sign-off runs, and
+release 2.1's that of Q4.
+
+9. What Failed or Went Unchecked
 ================================
 
 - No run of CI on an idle machine was made for the final commits.

@@ -538,3 +538,14 @@ macros. A dash marks a figure that the stage does not give.
      - --
      - --
      - release 2.1 spare base, section 7
+   * - R12
+     - ``make signoff`` in a clean clone of 7425fc4 beside the checkout:
+       SIGNOFF PASS for releases 1.0, 1.1, 2.0 and 2.1 with lock and record
+       compared, every own check passed; figures of release 2.1
+     - +0.050
+     - 0.000
+     - +0.011
+     - 0
+     - 0
+     - 8,523
+     - release 2.1 spare base, section 8

@@ -63,15 +63,19 @@ a spare flop on its clock. The inventory and reach are handed off in
 is made as the integration notes give (Umtata-RPI Integration Notes,
 section 11).
 
-Release 2.1 is signed off alone, and is not yet declared. The record run
-Q5 (`signoff run signoff/umtata_rpi_1ghz_spare.toml --record` on the
-layout of run Q4) gave SIGNOFF PASS with 31 checks passed, and recorded
-release 2.1 alone: the rows of releases 1.0, 1.1 and 2.0 in
-`runs/signoff.csv` were not recorded again. Every own check of release
-2.1 passed on the same database (`make spare-checks`, 13 checks). The
-release run, `make signoff` in a clean clone beside the checkout, which
-rebuilds and signs off all four configurations, has not been run yet for
-release 2.1; the release is declared by its commit once that run passes.
+Release 2.1 is commit 7425fc4. The record run Q5 (`signoff run
+signoff/umtata_rpi_1ghz_spare.toml --record` on the layout of run Q4)
+recorded release 2.1 alone, and the rows of releases 1.0, 1.1 and 2.0 in
+`runs/signoff.csv` were not recorded again. The release run R12 was `make
+signoff SIGNOFF_JOBS=10` in a clean clone of 7425fc4 beside the checkout,
+with an empty HOME, in 3 h 10 min. It rebuilt the four layouts, the ECO and the
+four hand-offs, and compared the lock and the recorded figures of each
+configuration. The `signoff` command gave SIGNOFF PASS for releases 1.0,
+1.1, 2.0 and 2.1, and every own check of the four databases and hand-offs
+passed (`make spare-checks` with 13 checks for release 2.1). The final DEFs
+of releases 1.0, 2.0 and 2.1 in R12 were byte for byte those of the
+checkout, so release 2.1's figures are those of Q5. Release 2.1 is signed
+off.
 
 The table gives each target against the figure of the record run Q5 on
 the layout of run Q4, with the run or check that gave it.
@@ -99,7 +103,6 @@ the layout of run Q4, with the run or check that gave it.
 What is open or rests on less than a full check for release 2.1 is listed
 below.
 
-- The release run of release 2.1 has not been run (see above).
 - Coverage and the mutant check repeat release 2.0's: 100% of lines,
   99.7% of branches, 28 of 30 and 18 of 20 mutants caught, with release
   1.0's four survivors. Two are caught by the probe testbench faults, which
@@ -296,10 +299,10 @@ below.
 
 Release 1.0 is commit b7eb482. Each release is named by its commit, and the
 repository holds no release tags. The commits after b7eb482 change no RTL or
-layout result of release 1.0. They add release 1.1 and release 2.0 beside
+layout result of release 1.0. They add releases 1.1, 2.0 and 2.1 beside
 it and let the own checks read their databases. The functional constraints
 take the periods of a speed grade from the environment and read as before
-without them, and every layout script changed for release 2.0 was run on
+without them, and every layout script changed for releases 2.0 and 2.1 was run on
 release 1.0's inputs and gave its final DEF byte for byte. Release 1.0's
 timing models in `views/` were written again in release 2.0's work, with
 the router timer's joint switching of tied inputs turned off, and now lie
