@@ -350,11 +350,13 @@ bits wide. The register map is given below.
 ======= =============== ===== ==================================================
 Address Name            Type  Content
 ======= =============== ===== ==================================================
-0x000   ID              RO    0x5250_0000 + (D x 256) + 2 (revision 2; release 1.0
-                              gives revision 1)
+0x000   ID              RO    0x5250_0000 + (D x 256) + 3 (revision 3, added in
+                              release 2.2; releases 1.1 to 2.1 give revision 2,
+                              release 1.0 revision 1)
 0x004   CTRL            RW    [0] ENABLE, [1] RETAIL_HALT, [2] ADD_HALT
 0x008   CLEAR           WO    write 1 to bit 0: all counters to 0; reads 0
-0x00C   STATUS          RO    [9:0] resting orders, 0 to 512
+0x00C   STATUS          RO    [9:0] resting orders, 0 to 512; [16] FULL_SEEN
+                              (section 7.2; added in release 2.2)
 0x010   HALT0           RW    bit i halts symbol i
 0x014   HALT1           RW    bit i halts symbol 32 + i
 0x018   HALT2           RW    bit i halts symbol 64 + i
@@ -366,7 +368,9 @@ Address Name            Type  Content
 0x030   FILL_COUNT      RO    FILL words
 0x034   FILL_QUANTITY   RO    sum of the quantities of FILL words
 0x038   INDICATOR_COUNT RO    indicator words queued
-0x03C   STALL_COUNT     RO    ``clk_core`` cycles with gw_valid high and gw_ready low
+0x03C   STALL_COUNT     RO    ``clk_core`` cycles with gw_valid high and gw_ready
+                              low while CTRL.ENABLE is 1 (section 7.3; the gating
+                              by ENABLE was added in release 2.2)
 0x040   SUSPEND         RW    [7:0] PROVIDER, [8] ENABLE (section 6.9; added in
                               release 1.1)
 ======= =============== ===== ==================================================
@@ -392,6 +396,41 @@ response. ``axi_awready`` and ``axi_wready`` stay low from the moment a channel
 has been taken until its write response has passed. ``axi_arready`` stays low
 from a read address handshake until its read data has passed. Read data comes
 at the earliest in the ``clk_axi`` cycle after the read address handshake.
+
+7.1 Event cycles
+----------------
+
+Each counted event belongs to one ``clk_core`` cycle, and the counter takes it
+on the edge that ends the next cycle. An ADD_ACK, CANCEL_ACK or BAD_MESSAGE
+word is pushed into the ``tr_`` queue in cycle 3 of its message (section 6.6),
+so ADD_COUNT, CANCEL_COUNT and REJECT_COUNT count the message on the edge that
+ends its cycle 4. A counter clear acts on one edge, and the counter then holds
+exactly the events that it takes on that edge (section 8).
+
+7.2 FULL_SEEN
+-------------
+
+FULL_SEEN was added in release 2.2. It is set by every add that is answered
+with status POOL_FULL, on the edge on which REJECT_COUNT counts that add (the
+edge that ends cycle 4 of the add), and it stays set until a write of 1 to
+CLEAR bit 0 clears it together with the counters. A clear that keeps the add
+in REJECT_COUNT also leaves FULL_SEEN set, and a clear that drops the add from
+REJECT_COUNT also clears FULL_SEEN. Other rejected messages do not set it. It
+is 0 after a core reset, and an AXI4-Lite reset does not change it.
+
+7.3 STALL_COUNT and ENABLE
+--------------------------
+
+STALL_COUNT counts a ``clk_core`` cycle in which ``gw_valid`` is high and
+``gw_ready`` is low only if CTRL.ENABLE was 1 for that cycle. The value that
+counts is the one that ``gw_ready`` of the same cycle follows. A write of
+CTRL.ENABLE reaches ``gw_ready`` in the ``clk_core`` cycle that begins one
+``clk_core`` edge after the edge on which ``axi_bvalid`` of that write rises.
+Cycles from then on are judged with the new value, and earlier cycles with the
+old one. A cycle in which ``gw_ready`` is low for any other reason (the engine
+is busy or an output queue lacks room) while ENABLE is 1 is still
+counted, as in earlier releases. In releases 1.0 to 2.1, STALL_COUNT also counts
+the cycles with ENABLE at 0.
 
 8. Meeting Requests
 ===================
@@ -437,6 +476,13 @@ CTRL.ENABLE cleared while a message waits       ``gw_ready`` is low from 6 ``clk
                                                 the write response handshake; a message taken
                                                 before then runs to its end
 add with the pool full and a cancel before it   the add takes the slot that the cancel freed
+POOL_FULL add and a counter clear               FULL_SEEN and REJECT_COUNT take the add on the same
+                                                edge, so after the clear FULL_SEEN is 1 exactly when
+                                                REJECT_COUNT still holds the add (section 7.2;
+                                                added in release 2.2)
+CTRL.ENABLE write and a stalled gateway word    each stalled cycle counts in STALL_COUNT with the
+                                                ENABLE value of that cycle (section 7.3; added in
+                                                release 2.2)
 =============================================== ====================================================
 
 9. Resets
