@@ -33,6 +33,9 @@ include flow/grade.mk
 # The spare-cell base of the grade
 include flow/spare.mk
 
+# The metal-only fix on the spare base
+include flow/metal.mk
+
 # ================================================================
 # Stages
 # ================================================================
@@ -77,7 +80,8 @@ early: $(EARLY_INPUT)
 # follows on the same routed database: the ECO, its sign-off run and its
 # own checks. The 1 GHz grade and then its spare-cell base are laid out
 # beside release 1.0 on the other cores, since the base reads the
-# grade's synthesis. The ECO and the hand-off of the grade and the base
+# grade's synthesis, and the fix in metal of release 2.2 follows on the
+# base's routed database. The ECO and the hand-off of the grade and the base
 # are built while release 1.0 is signed off. Sign-off runs one
 # configuration at a time, and the own checks of each configuration
 # run beside the next one's sign-off, each into its log under
@@ -87,20 +91,23 @@ SIGNOFF_JOBS ?= 8
 OWN_CHECKS    = probe-bench reset-sim scan-sim slvt-share check-floorplan cell-breakdown $(HANDOFF_CHECKS)
 GRADE_CONFIG := signoff/$(TOP)_1ghz.toml
 SPARE_CONFIG := signoff/$(TOP)_1ghz_spare.toml
+METAL_CONFIG := signoff/$(TOP)_1ghz_metal.toml
 SIGNOFF_LOGS := build/checks/signoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	{ $(MAKE) --no-print-directory grade-layout > $(SIGNOFF_LOGS)/grade_layout.log 2>&1 \
-	    && $(MAKE) --no-print-directory spare-layout > $(SIGNOFF_LOGS)/spare_layout.log 2>&1; } & grade=$$!; \
+	    && $(MAKE) --no-print-directory spare-layout > $(SIGNOFF_LOGS)/spare_layout.log 2>&1 \
+	    && $(MAKE) --no-print-directory metal-layout > $(SIGNOFF_LOGS)/metal_layout.log 2>&1; } & grade=$$!; \
 	$(MAKE) --no-print-directory layout || { echo "signoff: layout failed"; status=1; }; \
-	wait $$grade || { tail -n 20 $(SIGNOFF_LOGS)/grade_layout.log $(SIGNOFF_LOGS)/spare_layout.log; \
-	    echo "signoff: grade-layout or spare-layout failed"; status=1; }; \
+	wait $$grade || { tail -n 20 $(SIGNOFF_LOGS)/grade_layout.log $(SIGNOFF_LOGS)/spare_layout.log \
+	    $(SIGNOFF_LOGS)/metal_layout.log; echo "signoff: grade-layout, spare-layout or metal-layout failed"; status=1; }; \
 	[ $$status -eq 0 ] || exit 1; \
 	$(MAKE) --no-print-directory eco-layout > $(SIGNOFF_LOGS)/eco_layout.log 2>&1 & eco=$$!; \
 	{ $(MAKE) --no-print-directory grade-handoff > $(SIGNOFF_LOGS)/grade_handoff.log 2>&1 \
-	    && $(MAKE) --no-print-directory spare-handoff > $(SIGNOFF_LOGS)/spare_handoff.log 2>&1; } & grade=$$!; \
+	    && $(MAKE) --no-print-directory spare-handoff > $(SIGNOFF_LOGS)/spare_handoff.log 2>&1 \
+	    && $(MAKE) --no-print-directory metal-handoff > $(SIGNOFF_LOGS)/metal_handoff.log 2>&1; } & grade=$$!; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff failed"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	{ failed=0; for check in $(OWN_CHECKS); do \
@@ -111,8 +118,8 @@ signoff:
 	wait $$own || status=1; \
 	cat $(SIGNOFF_LOGS)/own_checks.log; \
 	$(MAKE) --no-print-directory eco-checks > $(SIGNOFF_LOGS)/eco_checks.log 2>&1 & eco=$$!; \
-	wait $$grade || { tail -n 20 $(SIGNOFF_LOGS)/grade_handoff.log $(SIGNOFF_LOGS)/spare_handoff.log; \
-	    echo "signoff: grade-handoff or spare-handoff failed"; status=1; }; \
+	wait $$grade || { tail -n 20 $(SIGNOFF_LOGS)/grade_handoff.log $(SIGNOFF_LOGS)/spare_handoff.log \
+	    $(SIGNOFF_LOGS)/metal_handoff.log; echo "signoff: grade-handoff, spare-handoff or metal-handoff failed"; status=1; }; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$eco || status=1; \
 	cat $(SIGNOFF_LOGS)/eco_checks.log; \
@@ -120,7 +127,11 @@ signoff:
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$grade || status=1; \
 	cat $(SIGNOFF_LOGS)/grade_checks.log; \
-	$(MAKE) --no-print-directory spare-checks || { echo "signoff: spare-checks failed"; status=1; }; \
+	$(MAKE) --no-print-directory spare-checks > $(SIGNOFF_LOGS)/spare_checks.log 2>&1 & spare=$$!; \
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$spare || status=1; \
+	cat $(SIGNOFF_LOGS)/spare_checks.log; \
+	$(MAKE) --no-print-directory metal-checks || { echo "signoff: metal-checks failed"; status=1; }; \
 	exit $$status
 
 # ================================================================
@@ -128,4 +139,4 @@ signoff:
 # ================================================================
 
 clean:
-	rm -rf build/synth build/equiv build/pnr build/kit build/signoff build/1ghz build/1ghz_spare
+	rm -rf build/synth build/equiv build/pnr build/kit build/signoff build/1ghz build/1ghz_spare build/1ghz_metal build/metal

@@ -7,6 +7,11 @@ import argparse
 import re
 import sys
 
+# No bytecode cache beside the sources
+sys.dont_write_bytecode = True
+
+import used_spares  # noqa: E402
+
 # Name patterns of the cells that the layout adds, in the order tried
 # (tie cells by their master)
 ADDED = [
@@ -108,6 +113,86 @@ def tied_low_pins(path, placed):
     return tied
 
 
+# Connections of every net, a port as PIN and its name
+def layout_nets(path):
+    nets = {}
+    inside = False
+    pins = []
+    connecting = False
+    connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("NETS")
+                continue
+            if line.startswith("END NETS"):
+                break
+            text = line.strip()
+            if text.startswith("- "):
+                words = text.split(None, 2)
+                pins = nets.setdefault(plain(words[1]), [])
+                connecting = True
+                text = words[2] if len(words) > 2 else ""
+            if connecting:
+                part = re.split(r"(?:^|\s)[+;]", text, maxsplit=1)
+                pins += [(plain(inst), plain(pin)) for inst, pin in connection.findall(part[0])]
+                connecting = len(part) == 1
+    if not inside:
+        sys.exit(f"cell_breakdown: no NETS section in {path}")
+    return nets
+
+
+# Chain of every scan flop, followed from each scan input through
+# buffers and inverters. A fork ends the chain there.
+def scan_chain_of(nets, pin_net, placed, chains):
+    chain_of = {}
+    reached = set()
+    for chain in range(chains):
+        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        while net is not None:
+            following = []
+            pending = [net]
+            visited = set()
+            while pending:
+                current = pending.pop()
+                if current is None or current in visited:
+                    continue
+                visited.add(current)
+                for inst, pin in nets.get(current, []):
+                    master = placed.get(inst, "")
+                    if pin == "SI" and master.startswith("SDFH"):
+                        following.append((inst, "QN"))
+                    elif pin == "D" and master.startswith("DLL"):
+                        following.append((inst, "Q"))
+                    elif pin == "A" and re.match(r"^(BUF|INV|HB)", master):
+                        pending.append(pin_net.get((inst, "Y")))
+            if len(following) != 1 or following[0][0] in reached:
+                break
+            inst, output = following[0]
+            reached.add(inst)
+            if output == "QN":
+                chain_of[inst] = chain
+            net = pin_net.get((inst, output))
+    return chain_of
+
+
+# Nets of the scan enable, from its port through buffers
+def scan_enable_nets(nets, pin_net, placed):
+    found = set()
+    pending = [pin_net.get(("PIN", "scan_en"))]
+    if pending[0] is None:
+        sys.exit("cell_breakdown: no net on the port scan_en")
+    while pending:
+        net = pending.pop()
+        if net is None or net in found:
+            continue
+        found.add(net)
+        for inst, pin in nets.get(net, []):
+            if pin == "A" and re.match(r"^(BUF|HB)", placed.get(inst, "")):
+                pending.append(pin_net.get((inst, "Y")))
+    return found
+
+
 # Cells and registers that a functional patch adds, by name
 def patch_instances(path):
     cells = {}
@@ -135,12 +220,27 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--macro", default="fakeram_256x64")
     parser.add_argument("--eco-patch", help="patch script of an ECO on the database of --synth")
+    parser.add_argument("--used-spares", help="list of the spare cells that a fix in metal uses")
+    parser.add_argument("--chains", type=int, default=8)
     args = parser.parse_args()
 
     synthesized = synthesized_instances(args.synth)
     placed = placed_instances(args.def_file)
     patch = patch_instances(args.eco_patch) if args.eco_patch else {}
     patched = {"eco_cells": 0, "eco_registers": 0}
+    used = None
+    if args.used_spares:
+        try:
+            used = used_spares.read_used_spares(args.used_spares, placed)
+        except used_spares.ListError as error:
+            print(f"cell_breakdown: FAIL, {error}")
+            return 1
+        nets = layout_nets(args.def_file)
+        pin_net = {(inst, pin): net for net, pins in nets.items() for inst, pin in pins}
+        tie_nets = {net for net, pins in nets.items()
+                    if any(pin in ("L", "H") and placed.get(inst, "").startswith("TIE") for inst, pin in pins)}
+        used_counts = {kind: 0 for kind in SPARE_KINDS}
+        live_spares = []
 
     counts = {label: 0 for label, _ in ADDED}
     spares = {kind: 0 for kind in SPARE_KINDS}
@@ -168,7 +268,17 @@ def main():
             if kind is None:
                 unknown_spares.append(f"{name} ({master})")
                 continue
+            if used is not None and name in used:
+                used_counts[kind] += 1
+                continue
             spares[kind] += 1
+            if used is not None:
+                live = used_spares.live_pins(
+                    kind, lambda pin, spare=name: pin_net.get((spare, pin)), lambda net: net in tie_nets,
+                    lambda pin, net, spare=name: [f"port {other}" if inst == "PIN" else inst
+                                                  for inst, other in nets[net] if (inst, other) != (spare, pin)])
+                if live:
+                    live_spares.append(f"{name} ({'; '.join(live)})")
             if kind == "flop":
                 if tied is None:
                     tied = tied_low_pins(args.def_file, placed)
@@ -195,9 +305,14 @@ def main():
                  ("ECO registers", patched["eco_registers"]),
                  ("  of the patch, not placed", -sum(1 for name in patch if name not in placed))]
     rows += [(label, counts[label]) for label, _ in ADDED]
+    if used is not None:
+        rows += [("used spares, now functional", sum(used_counts.values()))]
+        rows += [(f"  used spare {kind}", count) for kind, count in used_counts.items() if count]
     rows += [("spare cells", sum(spares.values()))]
     rows += [(f"  spare {kind}", count) for kind, count in spares.items() if count]
     total = kept + sum(patched.values()) + sum(counts.values()) + sum(spares.values())
+    if used is not None:
+        total += sum(used_counts.values())
     logic = total - counts["taps and end caps"]
 
     print(f"cell_breakdown: {args.def_file} against {args.synth}"
@@ -221,6 +336,43 @@ def main():
     if loose_flops:
         print(f"cell_breakdown: FAIL, {len(loose_flops)} spare flops with pins on no tie-low net, for example "
               + ", ".join(loose_flops[:5]))
+        status = 1
+    if used is not None:
+        status = max(status, check_used_spares(args, used, used_counts, live_spares, nets, pin_net, placed))
+        if status == 0:
+            print(f"cell_breakdown: PASS, {sum(used_counts.values())} used spares counted as functional cells, "
+                  f"{sum(spares.values())} unused spares with inputs on tie nets and outputs open")
+    return status
+
+
+# Unused spares held pure, and used spare flops on a chain with SE on
+# the scan enable
+def check_used_spares(args, used, used_counts, live_spares, nets, pin_net, placed):
+    chain_of = scan_chain_of(nets, pin_net, placed, args.chains)
+    enable = scan_enable_nets(nets, pin_net, placed)
+    stray_flops = []
+    chained = []
+    for name, (kind, _, role) in sorted(used.items()):
+        if kind != "flop":
+            continue
+        if name not in chain_of:
+            stray_flops.append(f"{name} ({role}, on no chain)")
+        elif pin_net.get((name, "SE")) not in enable:
+            stray_flops.append(f"{name} ({role}, SE on {pin_net.get((name, 'SE')) or 'no net'})")
+        else:
+            chained.append(f"{name} chain {chain_of[name]}")
+    print(f"cell_breakdown: used spares {sum(used_counts.values())} listed in {args.used_spares} ("
+          + ", ".join(f"{count} {kind}" for kind, count in used_counts.items() if count) + "), "
+          + f"{len(chained)} flops on chains with SE on the scan enable"
+          + (f" ({', '.join(chained)})" if chained else ""))
+    status = 0
+    if live_spares:
+        print(f"cell_breakdown: FAIL, {len(live_spares)} unlisted spare cells with a live pin, for example "
+              + ", ".join(live_spares[:5]))
+        status = 1
+    if stray_flops:
+        print(f"cell_breakdown: FAIL, {len(stray_flops)} used spare flops off the scan chains or the scan "
+              "enable, for example " + ", ".join(stray_flops[:5]))
         status = 1
     return status
 

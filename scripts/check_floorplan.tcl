@@ -36,6 +36,10 @@ set rules_file $kit/rules.tcl
 if {![file readable $rules_file]} {
   error "check_floorplan: no rules file $rules_file"
 }
+set used_file [expr {[info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : ""}]
+if {$used_file ne "" && ![file readable $used_file]} {
+  error "check_floorplan: no readable list of used spares $used_file"
+}
 
 suppress_message ODB 227
 suppress_message ODB 394
@@ -404,9 +408,90 @@ proc is_tie_low {net} {
   return 0
 }
 
+# The list of used spares gives on each line but a comment the
+# instance, its kind, its cluster and its role (the register that a
+# flop becomes, or the use of a gate).
+set used [dict create]
+if {$used_file ne ""} {
+  set text [read [set handle [open $used_file]]]
+  close $handle
+  set number 0
+  foreach line [split [regsub {\n$} $text {}] "\n"] {
+    incr number
+    if {[string index $line 0] eq "#"} {
+      continue
+    }
+    set where "check_floorplan: $used_file line $number"
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 4} {
+      error "$where has [llength $fields] fields, not instance, kind, cluster and role: '$line'"
+    }
+    lassign $fields name kind cluster role
+    if {[$block findInst $name] eq "NULL"} {
+      error "$where: no instance $name in the design"
+    }
+    if {![regexp {^spare_([0-9]{3})_([a-z0-9]+)_[0-9]+$} $name -> name_cluster name_kind]} {
+      error "$where: $name is not a spare cell"
+    }
+    if {$kind ne $name_kind} {
+      error "$where: kind $kind does not match $name"
+    }
+    if {![string is digit -strict $cluster] || [scan $cluster %d] != [scan $name_cluster %d]} {
+      error "$where: cluster $cluster does not match $name"
+    }
+    if {[dict exists $used $name]} {
+      error "$where: $name is listed twice"
+    }
+    dict set used $name [list $kind $name_cluster $role]
+  }
+}
+
+proc is_tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Pins by which an unused spare takes part in the logic. A tie may
+# drive spares alone, and the inputs of a spare flop are left to the
+# tie-low rule, with its clock free.
+proc live_pins {inst kind} {
+  set live {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $kind ne "flop"} {
+      if {$net eq "NULL"} {
+        lappend live "$pin on no net"
+      } elseif {![is_tie_driven $net]} {
+        lappend live "$pin on [$net getName], not driven by a tie cell"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set loads {}
+      foreach other [$net getITerms] {
+        set load [[$other getInst] getName]
+        if {$other ne $iterm && !($kind in {tielo tiehi} && [regexp {^spare_[0-9]{3}_[a-z0-9]+_[0-9]+$} $load])} {
+          lappend loads $load
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend loads "port [$bterm getName]"
+      }
+      if {[llength $loads]} {
+        lappend live "$pin driving [$net getName] ([llength $loads] loads, first [lindex $loads 0])"
+      }
+    }
+  }
+  return $live
+}
+
 set spare_count    [dict create]
 set spare_clusters [dict create]
 set spare_flops    [dict create]
+set used_count     [dict create]
 set bad {}
 foreach inst $cells {
   set name [$inst getName]
@@ -419,8 +504,18 @@ foreach inst $cells {
     lappend bad "$name ($master) of no known kind"
     continue
   }
+  if {[dict exists $used $name]} {
+    dict incr used_count $kind
+    continue
+  }
   dict incr spare_count $kind
   dict set spare_clusters $cluster 1
+  if {$used_file ne ""} {
+    set live [live_pins $inst $kind]
+    if {[llength $live]} {
+      lappend bad "$name [join $live ", "], not listed as used"
+    }
+  }
   if {$kind eq "flop"} {
     set loose {}
     foreach pin {D SI SE} {
@@ -577,6 +672,7 @@ if {!$stitched} {
   set bad {}
   set lengths {}
   set seen [dict create]
+  set chain_of [dict create]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [follow_chain $chain] flops crossings lockups end
     lappend lengths [llength $flops]
@@ -591,6 +687,7 @@ if {!$stitched} {
     }
     foreach flop $flops {
       dict incr seen $flop
+      dict set chain_of $flop $chain
     }
   }
   set scan_flops 0
@@ -609,6 +706,64 @@ if {!$stitched} {
   }
   verdict [expr {[llength $bad] == 0}] scan_chains \
     [expr {[llength $bad] ? [join [lrange $bad 0 4] ", "] : "$chain_count chains of [lindex $lengths 0] to [lindex $lengths end] flops, $scan_flops scan flops"}]
+}
+
+# ------------------------------------------------------------------
+# Used spares
+# ------------------------------------------------------------------
+
+# A used spare flop must be on a chain, with SE on a net of the scan
+# enable's buffer tree.
+if {$used_file ne ""} {
+  set enable_nets [dict create]
+  set pending [list [[$block findBTerm $scan_enable] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $enable_nets $net]} {
+      continue
+    }
+    dict set enable_nets $net 1
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set bad {}
+  set chained {}
+  foreach name [lsort [dict keys $used]] {
+    lassign [dict get $used $name] kind cluster role
+    if {$kind ne "flop"} {
+      continue
+    }
+    set enable_net [[[$block findInst $name] findITerm SE] getNet]
+    if {![info exists chain_of] || ![dict exists $chain_of $name]} {
+      lappend bad "$name ($role) on no chain"
+    } elseif {$enable_net eq "NULL"} {
+      lappend bad "$name ($role) SE on no net"
+    } elseif {![dict exists $enable_nets $enable_net]} {
+      lappend bad "$name ($role) SE on [$enable_net getName], not the scan enable"
+    } else {
+      lappend chained "$name chain [dict get $chain_of $name]"
+    }
+  }
+  set by_kind {}
+  foreach {kind function} $spare_kinds {
+    if {[dict exists $used_count $kind]} {
+      lappend by_kind "[dict get $used_count $kind] $kind"
+    }
+  }
+  set detail "[dict size $used] listed ([join $by_kind ", "]), [llength $chained] flops on chains with SE on the scan enable"
+  if {[llength $chained]} {
+    append detail " ([join $chained ", "])"
+  }
+  verdict [expr {[llength $bad] == 0}] used_spares [expr {[llength $bad] ? [join [lrange $bad 0 4] ", "] : $detail}]
 }
 
 puts "check_floorplan: $passed passed, $failed failed"

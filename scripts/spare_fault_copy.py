@@ -10,6 +10,11 @@ import os
 import re
 import sys
 
+# No bytecode cache beside the sources
+sys.dont_write_bytecode = True
+
+import used_spares  # noqa: E402
+
 SPARE = re.compile(r"^spare_(\d{3})_([a-z0-9]+)_\d+$")
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*\( (-?\d+) (-?\d+) \)")
 CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
@@ -134,14 +139,8 @@ def pin_net(text, pin):
 # Spare flop on a functional net
 # ----------------------------------------------------------------
 
-def move_flop_input(args, components, nets, units):
-    flops = sorted(name for name, (master, _, _) in components.items()
-                   if SPARE.match(name) and SPARE.match(name).group(2) == "flop" and master.startswith("SDFH"))
-    if not flops:
-        fail(f"no spare flop in {args.def_file}")
-    spare = args.flop or flops[0]
-    if spare not in flops:
-        fail(f"{spare} is no spare flop of {args.def_file}")
+def nearest_functional_d(components, nets, spare):
+    """Nearest functional flop to a spare whose D net no tie cell drives, with that net."""
 
     # Functional flops nearest first, each with the net on its D pin,
     # skipping any D net that a tie cell drives.
@@ -154,21 +153,24 @@ def move_flop_input(args, components, nets, units):
                 tied.add(net)
             if pin == "D":
                 d_net[inst] = net
-    tie_net = next((net for net, pins in nets.items() if (spare, "D") in pins), None)
     _, x, y = components[spare]
     candidates = sorted((math.hypot(cx - x, cy - y), name) for name, (master, cx, cy) in components.items()
                         if master.startswith("SDFH") and not name.startswith("spare_")
                         and d_net.get(name) not in tied | {None})
-    if tie_net is None or not candidates:
-        fail(f"no tie net on {spare} D or no functional flop with a signal on D")
+    if not candidates:
+        return None, None, None, tied
     distance, victim = candidates[0]
-    target = d_net[victim]
-    print(f"spare_fault_copy: {spare} D moved from {tie_net} to {target}, the D net of {victim} "
+    return distance, victim, d_net[victim], tied
+
+
+def move_pin(args, spare, pin, tie_net, victim, target, distance, units):
+    """Copies of the DEF and netlist with one spare pin on the D net of a functional flop."""
+    print(f"spare_fault_copy: {spare} {pin} moved from {tie_net} to {target}, the D net of {victim} "
           f"({distance / units:.2f} um away)")
 
     name = os.path.basename(args.def_file)
-    write_layout(args.def_file, os.path.join(args.out, name), drop_pins={(spare, "D")},
-                 add_pins={target: [(spare, "D")]})
+    write_layout(args.def_file, os.path.join(args.out, name), drop_pins={(spare, pin)},
+                 add_pins={target: [(spare, pin)]})
 
     if args.netlist:
         victim_net = None
@@ -183,11 +185,57 @@ def move_flop_input(args, components, nets, units):
             for instance, lines in statements(args.netlist):
                 if instance == spare:
                     text = "".join(lines)
-                    lines = [re.sub(r"\.D\([^()]*\)", lambda _: f".D({victim_net})", text, count=1)]
+                    lines = [re.sub(rf"\.{pin}\([^()]*\)", lambda _: f".{pin}({victim_net})", text, count=1)]
                     moved = lines[0] != text
                 out.writelines(lines)
         if not moved:
-            fail(f"no D connection of {spare} in {args.netlist}")
+            fail(f"no {pin} connection of {spare} in {args.netlist}")
+
+
+def move_flop_input(args, components, nets, units):
+    flops = sorted(name for name, (master, _, _) in components.items()
+                   if SPARE.match(name) and SPARE.match(name).group(2) == "flop" and master.startswith("SDFH"))
+    if not flops:
+        fail(f"no spare flop in {args.def_file}")
+    spare = args.flop or flops[0]
+    if spare not in flops:
+        fail(f"{spare} is no spare flop of {args.def_file}")
+
+    tie_net = next((net for net, pins in nets.items() if (spare, "D") in pins), None)
+    distance, victim, target, _ = nearest_functional_d(components, nets, spare)
+    if tie_net is None or victim is None:
+        fail(f"no tie net on {spare} D or no functional flop with a signal on D")
+    move_pin(args, spare, "D", tie_net, victim, target, distance, units)
+
+
+# ----------------------------------------------------------------
+# Unused spare gate on a functional net
+# ----------------------------------------------------------------
+
+# A gate that the list of used spares leaves out gets its first tied
+# input on the D net of the nearest functional flop.
+def move_gate_input(args, components, nets, units):
+    used = {}
+    if args.used_spares:
+        try:
+            used = used_spares.read_used_spares(args.used_spares, {plain(name) for name in components})
+        except used_spares.ListError as error:
+            fail(str(error))
+    gates = sorted(name for name, (master, _, _) in components.items()
+                   if SPARE.match(name) and SPARE.match(name).group(2) not in ("flop", "tielo", "tiehi")
+                   and name not in used)
+    spare = args.spare or (gates[0] if gates else None)
+    if spare not in gates:
+        fail(f"{spare or 'no spare'} is no unlisted spare gate of {args.def_file}")
+
+    distance, victim, target, tied = nearest_functional_d(components, nets, spare)
+    inputs = used_spares.SPARE_PINS[SPARE.match(spare).group(2)][0]
+    tie_pins = sorted((pin, net) for net, pins in nets.items() if net in tied
+                      for inst, pin in pins if inst == spare and pin in inputs)
+    if not tie_pins or victim is None:
+        fail(f"no input of {spare} on a tie net or no functional flop with a signal on D")
+    pin, tie_net = tie_pins[0]
+    move_pin(args, spare, pin, tie_net, victim, target, distance, units)
 
 
 # ----------------------------------------------------------------
@@ -250,17 +298,21 @@ def main():
     parser.add_argument("--netlist", help="its Verilog netlist, copied with the same fault")
     parser.add_argument("--out", required=True, help="folder of the copies")
     parser.add_argument("--flop", help="spare flop to move (default: the first by name)")
+    parser.add_argument("--spare", help="move an input of this unlisted spare gate instead")
+    parser.add_argument("--used-spares", help="list of used spares, for --spare (default: the first gate left out)")
     parser.add_argument("--remove-region", help="remove the spare clusters of this region instead")
     parser.add_argument("--floorplan", help="DEF with the REGIONS section, for --remove-region")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.netlist, args.floorplan):
+    for path in (args.def_file, args.netlist, args.floorplan, args.used_spares):
         if path and not os.path.isfile(path):
             fail(f"no file {path}")
     components, nets, units = read_layout(args.def_file)
     os.makedirs(args.out, exist_ok=True)
     if args.remove_region:
         remove_region(args, components, nets)
+    elif args.spare or args.used_spares:
+        move_gate_input(args, components, nets, units)
     else:
         move_flop_input(args, components, nets, units)
     return 0

@@ -34,7 +34,9 @@ KIND_MASTER = {
 }
 KINDS = list(KIND_MASTER)
 SPARE_FLAVOUR = "_ASAP7_75t_L"
-GATE_KINDS = [kind for kind in KINDS if kind not in ("flop", "tielo", "tiehi")]
+TIE_KINDS = ("tielo", "tiehi")
+GATE_ROLES = ("gate", "hold")
+GATE_KINDS = [kind for kind in KINDS if kind not in ("flop", *TIE_KINDS)]
 
 REGIONS_SECTION = re.compile(r"^REGIONS\s+\d+\s*;(.*?)^END REGIONS", re.M | re.S)
 DEF_UNITS = re.compile(r"^UNITS DISTANCE MICRONS\s+(\d+)\s*;", re.M)
@@ -52,7 +54,7 @@ class ReportError(Exception):
 
 class Cell:
     __slots__ = ("name", "master", "x", "y", "register", "clock", "gate", "inverter", "stop",
-                 "region", "kind", "cluster")
+                 "region", "kind", "cluster", "pins")
 
     def __init__(self, fields, dbu):
         self.name, self.master = fields[0], fields[1]
@@ -63,6 +65,7 @@ class Cell:
         self.region = ""
         self.kind = ""
         self.cluster = ""
+        self.pins = []
 
 
 def read_dump(path):
@@ -75,6 +78,7 @@ def read_dump(path):
         raise ReportError(f"dump {path} is incomplete")
     dump = {"cells": [], "macros": [], "def": "", "physical": None, "unplaced": None}
     dbu = None
+    pins = {}
     for number, line in enumerate(lines[:-1], 1):
         fields = line.split()
         key = fields[0] if fields else ""
@@ -88,12 +92,19 @@ def read_dump(path):
             dump["macros"].append((fields[1], fields[2], *[int(value) / dbu for value in fields[3:]]))
         elif key == "cell" and len(fields) == 10 and dbu:
             dump["cells"].append(Cell(fields[1:], dbu))
+        elif key == "pin" and len(fields) == 6 and fields[3] in ("in", "out"):
+            pins.setdefault(fields[1], []).append(tuple(fields[2:]))
         elif key in ("physical", "unplaced") and len(fields) == 2:
             dump[key] = int(fields[1])
         else:
             raise ReportError(f"{path}:{number}: unparsed line '{line}'")
     if dbu is None or "core" not in dump or dump["physical"] is None or dump["unplaced"] is None:
         raise ReportError(f"dump {path} lacks its header or counts")
+    for cell in dump["cells"]:
+        cell.pins = pins.pop(cell.name, [])
+    if pins:
+        raise ReportError(f"dump {path} has pins of {len(pins)} cells that it does not hold, "
+                          f"for example {next(iter(pins))}")
     return dump
 
 
@@ -124,6 +135,55 @@ def read_regions(path):
     if not regions:
         raise ReportError(f"no region in {path}")
     return regions
+
+
+# Lines of the used list other than comments hold exactly four fields:
+# instance, kind, cluster and role. A flop takes the name of the
+# register that it becomes as its role, and any other kind takes gate,
+# or hold where it pads a path for hold.
+def read_used(path, cells, failures):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise ReportError(f"no used list {path} ({error.strerror})")
+    names = {cell.name for cell in cells}
+    used, registers, problems = {}, {}, []
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 4:
+            problems.append(f"line {number} has {len(fields)} fields, not 4")
+            continue
+        instance, kind, cluster, role = fields
+        match = SPARE_NAME.match(instance)
+        if instance not in names:
+            problems.append(f"line {number}: {instance} is not in the design")
+        elif not match:
+            problems.append(f"line {number}: {instance} is not a spare")
+        elif kind != match.group(2) or kind not in KIND_MASTER:
+            problems.append(f"line {number}: kind {kind} does not match {instance}")
+        elif not cluster.isdigit() or int(cluster) != int(match.group(1)):
+            problems.append(f"line {number}: cluster {cluster} does not match {instance}")
+        elif instance in used:
+            problems.append(f"line {number}: {instance} is listed again")
+        elif kind == "flop" and role in GATE_ROLES:
+            problems.append(f"line {number}: flop {instance} names no register")
+        elif kind != "flop" and role not in GATE_ROLES:
+            problems.append(f"line {number}: {instance} has the role {role}, not {' or '.join(GATE_ROLES)}")
+        elif kind == "flop" and role in registers:
+            problems.append(f"line {number}: register {role} is taken by {registers[role]} already")
+        else:
+            used[instance] = role
+            if kind == "flop":
+                registers[role] = instance
+    if not used and not problems:
+        problems.append("no spare listed")
+    if problems:
+        more = f"; {len(problems) - 5} more" if len(problems) > 5 else ""
+        failures.append(("used_list", f"{path}: " + "; ".join(problems[:5]) + more))
+    return used
 
 
 # ----------------------------------------------------------------
@@ -226,6 +286,33 @@ def check_register_clocks(functional, failures):
     return ", ".join(f"{counts[clock]} on {clock}" for clock in CLOCK_PORTS)
 
 
+# A spare left by the fix keeps every input on a tie net and every
+# output open. A tie has no input, so it counts as used once its net
+# reaches a functional cell.
+def check_connections(spares, used, failures):
+    loose, connected = [], []
+    for cell in spares:
+        inputs = [pin for pin in cell.pins if pin[1] == "in"]
+        outputs = [pin for pin in cell.pins if pin[1] == "out"]
+        if inputs:
+            untied = [f"{pin} on {net}" for pin, _, state, net in inputs if state != "tie"]
+            driving = [f"{pin} on {net}" for pin, _, state, net in outputs if state != "open"]
+        else:
+            untied = [f"{pin} on {net}" for pin, _, state, net in outputs if state == "signal"]
+            driving = []
+        if cell.name in used and not untied:
+            reason = "every input on a tie net" if inputs else "its net reaches no functional cell"
+            loose.append(f"{cell.name} ({reason})")
+        elif cell.name not in used and (untied or driving):
+            connected.append(f"{cell.name} ({', '.join(untied + driving)})")
+    if loose:
+        failures.append(("used_connected", f"{len(loose)} of {len(used)} used spares not connected: "
+                         + ", ".join(loose[:5])))
+    if connected:
+        failures.append(("left_tied", f"{len(connected)} of {len(spares) - len(used)} spares left connected, "
+                         "not in the used list: " + "; ".join(connected[:5])))
+
+
 # ----------------------------------------------------------------
 # Reach
 # ----------------------------------------------------------------
@@ -274,6 +361,23 @@ def reach_figures(region_names, spares, functional, limit):
     return figures
 
 
+def distant_registers(spares, functional, limit):
+    rows = []
+    for clock in CLOCK_PORTS:
+        registers = [cell for cell in functional if cell.register and cell.clock == clock]
+        flops = [cell for cell in spares if cell.kind == "flop" and cell.clock == clock]
+        if not registers:
+            continue
+        points = np.array([(cell.x, cell.y) for cell in registers])
+        spots = np.array([(cell.x, cell.y) for cell in flops]).reshape(-1, 2)
+        distance, index = nearest(points, spots)
+        for member in np.flatnonzero(distance > limit):
+            rows.append((registers[member], clock, float(distance[member]),
+                         flops[index[member]].name if index[member] >= 0 else "none"))
+    rows.sort(key=lambda row: (-row[2], row[0].name))
+    return rows
+
+
 # ----------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------
@@ -288,6 +392,44 @@ def write_report(args, lines, verdict, listing=(0, 0)):
     sys.stdout.write("\n".join(lines) + "\n")
 
 
+def inventory_lines(spares, counted, region_names):
+    lines = []
+    counts = Counter((cell.kind or "unknown", cell.clock if cell.kind == "flop" else "-", cell.region)
+                     for cell in counted)
+    header = f"{'kind':<8} {'clock':<9}" + "".join(f" {name:>9}" for name in region_names) + f" {'total':>7}"
+    lines += [header, "-" * len(header)]
+    order = KINDS + ["unknown"]
+    rows = sorted({(cell.kind or "unknown", cell.clock if cell.kind == "flop" else "-") for cell in spares},
+                  key=lambda row: (order.index(row[0]), CLOCK_PORTS.index(row[1]) if row[1] in CLOCK_PORTS else -1))
+    for kind, clock in rows:
+        values = [counts[(kind, clock, name)] for name in region_names]
+        lines.append(f"{kind:<8} {clock:<9}" + "".join(f" {value:>9}" for value in values) + f" {sum(values):>7}")
+    totals = [sum(1 for cell in counted if cell.region == name) for name in region_names]
+    lines += ["-" * len(header), f"{'total':<8} {'':<9}" + "".join(f" {value:>9}" for value in totals)
+              + f" {len(counted):>7}"]
+    return lines
+
+
+def listing_lines(spares):
+    lines = ["", f"{'instance':<22} {'kind':<6} {'master':<24} {'clock':<9} {'region':<9} {'x_um':>8} {'y_um':>8}"]
+    for cell in sorted(spares, key=lambda cell: cell.name):
+        clock = cell.clock if cell.kind == "flop" else "-"
+        lines.append(f"{cell.name:<22} {cell.kind or 'unknown':<6} {cell.master:<24} {clock:<9} {cell.region:<9} "
+                     f"{cell.x:>8.2f} {cell.y:>8.2f}")
+    return lines
+
+
+def check_lines(failures, passes):
+    lines = ["", "Checks", ""]
+    failed = {name for name, _ in failures}
+    for name, detail in failures:
+        lines.append(f"FAIL  {name:<16} {detail}")
+    for name, detail in passes:
+        if name not in failed:
+            lines.append(f"PASS  {name:<16} {detail}")
+    return lines
+
+
 def report(args):
     lines = [f"spare_report: cell dump {args.dump}, regions from {args.regions}"]
     failures = []
@@ -300,11 +442,24 @@ def report(args):
         assign_regions(cells, regions, band)
         region_names = list(regions) + ["band", "channels"]
         spares, functional = classify(cells, failures)
-        spare_note = check_spare_clocks(spares, failures)
-        register_note = check_register_clocks(functional, failures)
+
+        # Spares used by a fix in metal count as functional cells from
+        # here on, and the spare clocks are judged on the spares left.
+        used = {}
+        if args.used:
+            lines[0] += f", used spares from {args.used}"
+            used = read_used(args.used, cells, failures)
+            if any(not cell.pins for cell in spares):
+                raise ReportError(f"dump {args.dump} holds no pins of the spares")
+        left = [cell for cell in spares if cell.name not in used]
+        taken = [cell for cell in spares if cell.name in used]
+        spare_note = check_spare_clocks(left, failures)
+        register_note = check_register_clocks(functional + taken, failures)
+        if args.used:
+            check_connections(spares, used, failures)
         if dump["unplaced"]:
             failures.append(("placement", f"{dump['unplaced']} standard cells are not placed"))
-        figures = reach_figures(region_names, spares, functional, args.limit_um)
+        figures = reach_figures(region_names, left, functional + taken, args.limit_um)
     except ReportError as error:
         write_report(args, lines, f"spare_report: FAIL, {error}")
         return 1
@@ -317,37 +472,6 @@ def report(args):
                  f"{placed} placed standard cells (fill, decap and tap cells and macros excluded)")
     lines.append(f"spare_report: band between the macro rows from y = {band[0]:.2f} to {band[1]:.2f} um, "
                  f"channels elsewhere outside the regions")
-
-    # Inventory by kind, clock and region
-    lines += ["", "Inventory", ""]
-    counts = Counter((cell.kind or "unknown", cell.clock if cell.kind == "flop" else "-", cell.region)
-                     for cell in spares)
-    header = f"{'kind':<8} {'clock':<9}" + "".join(f" {name:>9}" for name in region_names) + f" {'total':>7}"
-    lines += [header, "-" * len(header)]
-    order = KINDS + ["unknown"]
-    rows = sorted({key[:2] for key in counts},
-                  key=lambda row: (order.index(row[0]), CLOCK_PORTS.index(row[1]) if row[1] in CLOCK_PORTS else -1))
-    for kind, clock in rows:
-        values = [counts[(kind, clock, name)] for name in region_names]
-        lines.append(f"{kind:<8} {clock:<9}" + "".join(f" {value:>9}" for value in values) + f" {sum(values):>7}")
-    totals = [sum(1 for cell in spares if cell.region == name) for name in region_names]
-    lines += ["-" * len(header), f"{'total':<8} {'':<9}" + "".join(f" {value:>9}" for value in totals)
-              + f" {len(spares):>7}"]
-
-    listing_start = len(lines)
-    lines += ["", f"{'instance':<22} {'kind':<6} {'master':<24} {'clock':<9} {'region':<9} {'x_um':>8} {'y_um':>8}"]
-    for cell in sorted(spares, key=lambda cell: cell.name):
-        clock = cell.clock if cell.kind == "flop" else "-"
-        lines.append(f"{cell.name:<22} {cell.kind or 'unknown':<6} {cell.master:<24} {clock:<9} {cell.region:<9} "
-                     f"{cell.x:>8.2f} {cell.y:>8.2f}")
-
-    listing = (listing_start, len(lines))
-
-    # Checks
-    lines += ["", "Checks", ""]
-    failed = {name for name, _ in failures}
-    for name, detail in failures:
-        lines.append(f"FAIL  {name:<16} {detail}")
     passes = [
         ("spare_cells", f"{len(spares)} spare cells"),
         ("spare_kinds", f"every spare of one of {len(KINDS)} known kinds"),
@@ -357,9 +481,18 @@ def report(args):
         ("register_clocks", f"functional registers {register_note}"),
         ("placement", "every standard cell placed"),
     ]
-    for name, detail in passes:
-        if name not in failed:
-            lines.append(f"PASS  {name:<16} {detail}")
+    if args.used:
+        return metal_report(args, lines, failures, passes, region_names, spares, left, taken, used,
+                            functional + taken, figures, len(clusters))
+
+    # Inventory by kind, clock and region
+    lines += ["", "Inventory", ""]
+    lines += inventory_lines(spares, spares, region_names)
+    listing_start = len(lines)
+    lines += listing_lines(spares)
+    listing = (listing_start, len(lines))
+
+    lines += check_lines(failures, passes)
 
     # Reach per region
     lines += ["", f"Reach per region, functional cell to the nearest spare, at most {args.limit_um:.1f} um", ""]
@@ -389,6 +522,79 @@ def report(args):
         return 1
     write_report(args, lines, f"spare_report: PASS, {len(clusters)} clusters, {len(spares)} cells, "
                  f"{len(figures)} reach figures within {args.limit_um:.1f} um", listing)
+    return 0
+
+
+# ----------------------------------------------------------------
+# Report after a fix in metal
+# ----------------------------------------------------------------
+
+# Reach after a fix is reported, not held to the limit, and the limit
+# only picks the registers that lie beyond it from every spare flop
+# left on their clock.
+def metal_report(args, lines, failures, passes, region_names, spares, left, taken, used, functional, figures,
+                 cluster_count):
+    lines.append(f"spare_report: {len(taken)} spares used by the fix, {len(left)} left")
+
+    # Spares used
+    lines += ["", "Spares used", ""]
+    header = f"{'instance':<22} {'kind':<6} {'cluster':<7} {'region':<9} role"
+    lines += [header, "-" * len(header)]
+    for cell in sorted(taken, key=lambda cell: cell.name):
+        lines.append(f"{cell.name:<22} {cell.kind or 'unknown':<6} {cell.cluster:<7} {cell.region:<9} "
+                     f"{used[cell.name]}")
+    if not taken:
+        lines.append("none")
+
+    # Spares left by kind, clock and region
+    lines += ["", "Spares left", ""]
+    lines += inventory_lines(spares, left, region_names)
+    listing_start = len(lines)
+    lines += listing_lines(left)
+    listing = (listing_start, len(lines))
+
+    lines += check_lines(failures, passes + [
+        ("used_list", f"{len(used)} spares in {args.used}, each of its kind and cluster"),
+        ("used_connected", "every used spare with an input off the tie nets"),
+        ("left_tied", "every spare left with its inputs on tie nets and its outputs open"),
+    ])
+
+    # Reach of the spares left
+    lines += ["", "Reach per region of the spares left, functional cell (used spares included) to the "
+              "nearest spare left", ""]
+    width = max([len("worst functional cell")] + [len(figure["worst"].name) for figure in figures])
+    header = (f"{'region':<9} {'target':<14} {'cells':>6} {'reach_um':>9}  "
+              f"{'worst functional cell':<{width}} {'x_um':>8} {'y_um':>8}  nearest spare")
+    lines += [header, "-" * len(header)]
+    for figure in figures:
+        worst = figure["worst"]
+        lines.append(f"{figure['region']:<9} {figure['target']:<14} {figure['cells']:>6} {figure['reach']:>9.2f}  "
+                     f"{worst.name:<{width}} {worst.x:>8.2f} {worst.y:>8.2f}  {figure['spare']}")
+    empty = [name for name in region_names if not any(figure["region"] == name for figure in figures)]
+    for name in empty:
+        lines.append(f"NOTE  {name:<9} no functional cell")
+
+    # Registers beyond the limit
+    # A used spare flop is named with the register that it has become.
+    distant = distant_registers(left, functional, args.limit_um)
+    names = [cell.name + (f" ({used[cell.name]})" if cell.name in used else "") for cell, *_ in distant]
+    lines += ["", f"Registers beyond {args.limit_um:.1f} um of every spare flop left on their clock", ""]
+    width = max([len("register")] + [len(name) for name in names])
+    header = f"{'register':<{width}} {'clock':<9} {'region':<9} {'distance_um':>11}  nearest spare flop"
+    lines += [header, "-" * len(header)]
+    for name, (cell, clock, distance, flop) in zip(names, distant):
+        lines.append(f"{name:<{width}} {clock:<9} {cell.region:<9} {distance:>11.2f}  {flop}")
+    if not distant:
+        lines.append("none")
+
+    if not figures:
+        failures.append(("reach", "no reach figure"))
+    if failures:
+        write_report(args, lines, f"spare_report: FAIL, {'; '.join(name for name, _ in failures)}", listing)
+        return 1
+    write_report(args, lines, f"spare_report: PASS, {cluster_count} clusters, {len(taken)} spares used, "
+                 f"{len(left)} left, {len(figures)} reach figures, {len(distant)} registers beyond "
+                 f"{args.limit_um:.1f} um of a spare flop on their clock", listing)
     return 0
 
 
@@ -471,6 +677,7 @@ def main():
     parser.add_argument("--regions", required=True, help="floorplan DEF with the REGIONS section")
     parser.add_argument("--out", help="report file")
     parser.add_argument("--limit-um", type=float, default=LIMIT_UM)
+    parser.add_argument("--used", help="used list of a fix in metal, for the report after the fix")
     parser.add_argument("--drop-region", help="write a copy of --def without the spare clusters of this region")
     parser.add_argument("--def", dest="def_file", help="layout DEF to copy")
     parser.add_argument("--copy", help="DEF copy to write")

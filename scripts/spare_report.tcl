@@ -83,6 +83,61 @@ proc clock_source {net} {
 }
 
 # ------------------------------------------------------------------
+# Pins of a spare
+# ------------------------------------------------------------------
+
+# An input is "tie" on a net that a tie cell drives, an output is
+# "spare" on a net that reaches spare cells alone, and either is
+# "signal" on any other net or "open" on none.
+proc input_state {net} {
+  global input_state_of
+  if {$net eq "NULL"} {
+    return open
+  }
+  if {![info exists input_state_of($net)]} {
+    set input_state_of($net) signal
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} {
+        set input_state_of($net) tie
+        break
+      }
+    }
+  }
+  return $input_state_of($net)
+}
+
+proc output_state {net} {
+  if {$net eq "NULL"} {
+    return open
+  }
+  if {[llength [$net getBTerms]]} {
+    return signal
+  }
+  foreach iterm [$net getITerms] {
+    if {![string match spare_* [[$iterm getInst] getName]]} {
+      return signal
+    }
+  }
+  return spare
+}
+
+proc spare_pins {handle inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    if {[$iterm isOutputSignal]} {
+      puts $handle "pin [$inst getName] [$mterm getName] out [output_state $net] $net_name"
+    } elseif {[$iterm isInputSignal]} {
+      puts $handle "pin [$inst getName] [$mterm getName] in [input_state $net] $net_name"
+    }
+  }
+}
+
+# ------------------------------------------------------------------
 # Dump
 # ------------------------------------------------------------------
 
@@ -137,6 +192,9 @@ foreach inst [$block getInsts] {
   }
   puts $handle [format "cell %s %s %d %d %d %s" [$inst getName] $name \
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $register [join $source " "]]
+  if {[string match spare_* [$inst getName]]} {
+    spare_pins $handle $inst
+  }
 }
 puts $handle "physical $physical"
 puts $handle "unplaced $unplaced"

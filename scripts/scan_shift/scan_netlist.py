@@ -3,7 +3,14 @@
 # Flat netlist reader and scan chain tracer
 # ----------------------------------------------------------------
 
+import os
 import re
+import sys
+
+# The list reader stands one folder up
+sys.path.insert(1, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+import used_spares  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7_75t_(R|L|SL)$")
@@ -382,14 +389,25 @@ def trace_chains(netlist, chains, scan_in="scan_in", scan_out="scan_out"):
 # Spare cells
 # ================================================================
 
-def spare_cells(netlist):
-    """Spare cells by kind, the spare flops held on tie-low nets, and faults."""
+def spare_cells(netlist, used=None):
+    """Spare cells by kind, the spare flops held on tie-low nets, faults and used spares by kind.
+
+    With a list of used spares (name: kind, cluster, role), a listed spare
+    counts apart and every other one must have its inputs on tie nets
+    and its outputs driving nothing.
+    """
     tie_low = {netlist.find(instance.pins["L"]) for instance in netlist.instances
                if instance.master.startswith("TIELO") and instance.pins.get("L")}
     kinds = {}
     clusters = set()
     flops = set()
     faults = []
+    used_kinds = {}
+    if used is not None:
+        finish_aliases(netlist)
+        tie_nets = {netlist.find(instance.pins[pin]) for instance in netlist.instances
+                    for pin in ("L", "H") if instance.master.startswith("TIE") and instance.pins.get(pin)}
+        ports = {netlist.find(bit): bit for port in netlist.ports for bit in netlist.bits(port)}
     for instance in netlist.instances:
         if not instance.name.startswith("spare_"):
             continue
@@ -399,8 +417,17 @@ def spare_cells(netlist):
             faults.append(f"{instance.name} ({instance.master}) is a spare of no known kind")
             continue
         kind = match.group(2)
+        if used is not None and instance.name in used:
+            used_kinds[kind] = used_kinds.get(kind, 0) + 1
+            continue
         kinds[kind] = kinds.get(kind, 0) + 1
         clusters.add(match.group(1))
+        if used is not None:
+            live = used_spares.live_pins(
+                kind, instance.pins.get, lambda net: netlist.find(net) in tie_nets,
+                lambda pin, net, spare=instance: other_connections(netlist, ports, spare, pin, net))
+            if live:
+                faults.append(f"spare {instance.name} has {', '.join(live)}, and is not listed as used")
         if kind != "flop":
             continue
         loose = [f"{pin} on {instance.pins.get(pin) or 'no net'}" for pin in ("D", "SI", "SE")
@@ -409,4 +436,30 @@ def spare_cells(netlist):
             faults.append(f"spare flop {instance.name} has {', '.join(loose)}, not a tie-low net")
         else:
             flops.add(instance.name)
-    return kinds, len(clusters), flops, faults
+    return kinds, len(clusters), flops, faults, used_kinds
+
+
+def other_connections(netlist, ports, instance, pin, net):
+    """Instances and ports on a net, but for one pin."""
+    root = netlist.find(net)
+    others = [load.name for load, load_pin in netlist.loads.get(root, []) if (load, load_pin) != (instance, pin)]
+    if root in ports:
+        others.append(f"port {ports[root]}")
+    return others
+
+
+def scan_enable_nets(netlist, port="scan_en"):
+    """Nets of the scan enable, from its port through buffers."""
+    if port not in netlist.ports:
+        raise NetlistError(f"module {netlist.top} has no port {port}")
+    found = set()
+    pending = [netlist.find(port)]
+    while pending:
+        net = pending.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for instance, pin in netlist.loads.get(net, []):
+            if BUFFER.match(instance.master) and pin == "A" and instance.pins.get("Y"):
+                pending.append(netlist.find(instance.pins["Y"]))
+    return found

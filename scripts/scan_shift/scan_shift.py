@@ -223,7 +223,14 @@ def check(args):
         traced, unchained, plain = scan_netlist.trace_chains(netlist, args.chains)
     except scan_netlist.NetlistError as error:
         raise CheckError(str(error))
-    kinds, clusters, spare_flops, spare_faults = scan_netlist.spare_cells(netlist)
+    used = None
+    if args.used_spares:
+        try:
+            used = scan_netlist.used_spares.read_used_spares(
+                args.used_spares, {instance.name for instance in netlist.instances})
+        except scan_netlist.used_spares.ListError as error:
+            raise CheckError(str(error))
+    kinds, clusters, spare_flops, spare_faults, used_kinds = scan_netlist.spare_cells(netlist, used)
     unchained = [name for name in unchained if name not in spare_flops]
     scan_flops = sum(1 for instance in netlist.instances
                      if scan_netlist.SCAN_FLOP.match(instance.master) and instance.name not in spare_flops)
@@ -235,6 +242,32 @@ def check(args):
         print(f"scan-sim spare flops {len(spare_flops)} on tie-low nets and on no chain")
     else:
         print("scan-sim spares none present")
+
+    # Used spare flops: on a chain, with SE on the scan enable
+    if used is not None:
+        print(f"scan-sim used spares {sum(used_kinds.values())} listed in {args.used_spares} ("
+              + ", ".join(f"{used_kinds[kind]} {kind}" for kind in scan_netlist.SPARE_KINDS if kind in used_kinds)
+              + ")")
+        chain_of = {name: trace["chain"] for trace in traced for name in trace["flops"]}
+        try:
+            enable = scan_netlist.scan_enable_nets(netlist)
+        except scan_netlist.NetlistError as error:
+            raise CheckError(str(error))
+        pins = {instance.name: instance.pins for instance in netlist.instances}
+        placed = []
+        for name, (kind, _, role) in sorted(used.items()):
+            if kind != "flop":
+                continue
+            enable_net = pins[name].get("SE")
+            if name not in chain_of:
+                spare_faults.append(f"used spare flop {name} ({role}) is on no chain")
+            elif enable_net is None or netlist.find(enable_net) not in enable:
+                spare_faults.append(f"used spare flop {name} ({role}) has SE on {enable_net or 'no net'}, "
+                                    "not on the scan enable")
+            else:
+                placed.append(f"{name} chain {chain_of[name]}")
+        print(f"scan-sim used spare flops {len(placed)} on chains with SE on the scan enable"
+              + (f" ({', '.join(placed)})" if placed else ""))
 
     longest = max([len(chain["flops"]) for chain in traced] + [row[0] for row in reported.values()] +
                   [-(-scan_flops // args.chains)])
@@ -295,10 +328,13 @@ def check(args):
     print()
 
     with open(os.path.join(args.out, "scan_sim.json"), "w") as record:
-        json.dump({"netlist": netlist_path, "report": report_path, "segment": segment,
+        summary = {"netlist": netlist_path, "report": report_path, "segment": segment,
                    "seconds": round(seconds, 1), "chains": rows, "faults": faults,
                    "flops_without_scan": plain, "spares": kinds,
-                   "spare_flops": sorted(spare_flops)}, record, indent=2)
+                   "spare_flops": sorted(spare_flops)}
+        if used is not None:
+            summary["used_spares"] = sorted(used)
+        json.dump(summary, record, indent=2)
     return faults, lengths
 
 
@@ -310,6 +346,7 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "scan_sim"))
     parser.add_argument("--time-limit", type=int, default=300)
+    parser.add_argument("--used-spares", help="list of the spare cells that a fix in metal uses")
     args = parser.parse_args()
 
     try:

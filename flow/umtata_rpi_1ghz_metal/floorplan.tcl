@@ -1,0 +1,6 @@
+# ------------------------------------------------------------------
+# floorplan.tcl
+# Floorplan of the metal-only fix: release 2.1's
+# ------------------------------------------------------------------
+
+source flow/umtata_rpi_1ghz_spare/floorplan.tcl
