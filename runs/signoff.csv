@@ -39,6 +39,27 @@ umtata_rpi_1ghz,setup_slack_ns,0.045604
 umtata_rpi_1ghz,synth_cells,47105
 umtata_rpi_1ghz,timed_endpoints,48844
 umtata_rpi_1ghz,wire_length_um,393977
+umtata_rpi_1ghz_metal,bench_add_interval_cycles,4
+umtata_rpi_1ghz_metal,bench_cycles,43035
+umtata_rpi_1ghz_metal,bench_retail_interval_cycles,20
+umtata_rpi_1ghz_metal,bench_retail_latency_max_cycles,14
+umtata_rpi_1ghz_metal,bench_retail_latency_min_cycles,14
+umtata_rpi_1ghz_metal,bench_suspend_add_interval_cycles,4
+umtata_rpi_1ghz_metal,bench_suspend_retail_interval_cycles,20
+umtata_rpi_1ghz_metal,cell_area_um2,8522.97
+umtata_rpi_1ghz_metal,core_area_um2,26538.9
+umtata_rpi_1ghz_metal,die_area_um2,27824.9
+umtata_rpi_1ghz_metal,excepted_endpoints,24
+umtata_rpi_1ghz_metal,exceptions,6
+umtata_rpi_1ghz_metal,hold_slack_ns,0.010128
+umtata_rpi_1ghz_metal,max_delays_ns,2.111
+umtata_rpi_1ghz_metal,period_ns,1
+umtata_rpi_1ghz_metal,power_mw,54.1013
+umtata_rpi_1ghz_metal,retail_latency_spread_cycles,0
+umtata_rpi_1ghz_metal,setup_slack_ns,0.048354
+umtata_rpi_1ghz_metal,synth_cells,47292
+umtata_rpi_1ghz_metal,timed_endpoints,48856
+umtata_rpi_1ghz_metal,wire_length_um,395540
 umtata_rpi_1ghz_spare,bench_add_interval_cycles,4
 umtata_rpi_1ghz_spare,bench_cycles,43035
 umtata_rpi_1ghz_spare,bench_retail_interval_cycles,20
