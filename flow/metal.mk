@@ -160,6 +160,7 @@ $(METAL_PNR)/final.gds: $(METAL_PNR)/final.def flow/lib/merge_gds.py $(GDS_LIBRA
 
 $(METAL_PNR)/final.png: $(METAL_PNR)/final.def $(METAL_START)/1_floorplan.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_OVERLAY=$@.draw \
+	    PICTURE_USED=$(METAL_PNR)/used_spares.txt \
 	    PICTURE_REGIONS=$(METAL_START)/1_floorplan.def \
 	    timeout 600 $(OPENROAD_CMD) scripts/layout_picture.tcl > $(METAL_LOGS)/picture_final.log 2>&1 \
 	    || { tail -n 20 $(METAL_LOGS)/picture_final.log; exit 1; }
@@ -221,7 +222,7 @@ metal-abstract:
 METAL_NETLISTS := $(METAL_DIR)/synth/$(TOP).v $(METAL_PNR)/final.v
 METAL_CHECKS_LIST := metal-probe-bench metal-bench-faults metal-reset-sim metal-scan-sim metal-slvt-share metal-check-floorplan \
                      metal-cell-breakdown metal-handoff-checks metal-abstract metal-insertion metal-report \
-                     metal-report-probe metal-fault-checks metal-mask-compare metal-mask-probe
+                     metal-report-probe metal-fault-checks metal-mask-compare metal-mask-probe metal-paths
 
 .PHONY: metal-checks metal-reset-sim metal-slvt-share metal-handoff-checks metal-insertion
 
@@ -312,3 +313,25 @@ metal-bench-faults: metal-source
 	    echo "metal-bench-faults: FAIL"; \
 	fi; \
 	exit $$status
+
+# Setup and hold at the fix's endpoints in release 2.2 and at the same
+# pins in release 2.1, on the flow's extracted wires
+METAL_PATH_PINS := u_axi_regs.event_strobe[6]$$_SDFF_PP0_/D u_axi_regs.rdata[16]$$_DFFE_PP_/D \
+                   u_axi_regs.rdata[0]$$_DFFE_PP_/D spare_051_flop_0/D spare_052_flop_0/D spare_062_flop_0/D \
+                   spare_051_flop_0/SI spare_052_flop_0/SI spare_062_flop_0/SI \
+                   u_axi_regs.fill_step[11]$$_SDFF_PP0_/SI u_engine.m_reference[14]$$_DFFE_PP_/SI \
+                   u_axi_regs.counter[7].count[1]$$_SDFF_PP0_/SI
+
+.PHONY: metal-paths
+
+metal-paths:
+	@mkdir -p $(METAL_CHECKS)
+	@for release in spare metal; do \
+	    pnr=$$([ $$release = spare ] && echo $(SPARE_PNR) || echo $(METAL_PNR)); \
+	    $(GRADE_CLOCKS) FLOW_BLOCK=$(METAL) FLOW_KIT=$(SPARE_DIR)/kit FLOW_THREADS=$(METAL_THREADS) \
+	        PATHS_DB=$$pnr/final.odb PATHS_SPEF=$$pnr/final.spef PATHS_REPORT=$(METAL_CHECKS)/paths_$$release.rpt \
+	        PATHS_PINS='$(METAL_PATH_PINS)' timeout 900 taskset -c $(METAL_CPUS) $(PNR_CMD) scripts/metal_paths.tcl \
+	        > $(METAL_CHECKS)/paths_$$release.log 2>&1 || { tail -n 20 $(METAL_CHECKS)/paths_$$release.log; exit 1; }; \
+	done
+	@printf '%-44s %10s %10s %10s %10s\n' endpoint "2.1 setup" "2.1 hold" "2.2 setup" "2.2 hold"
+	@paste $(METAL_CHECKS)/paths_spare.rpt $(METAL_CHECKS)/paths_metal.rpt | awk 'NR > 1 { printf "%-44s %10s %10s %10s %10s\n", $$1, $$2, $$3, $$5, $$6 }'

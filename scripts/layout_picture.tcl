@@ -125,9 +125,24 @@ foreach inst [$block getInsts] {
   }
   dict set clusters $cluster $extent
 }
+# Clusters of which a fix in metal uses a spare are drawn green.
+set used_clusters [dict create]
+if {[info exists ::env(PICTURE_USED)]} {
+  set handle [open $::env(PICTURE_USED)]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(spare_\d+)_\S+\s} $line -> cluster]} {
+      dict set used_clusters $cluster 1
+    }
+  }
+  close $handle
+  if {![dict size $used_clusters]} {
+    error "layout picture: no used spare in $::env(PICTURE_USED)"
+  }
+}
 dict for {cluster extent} $clusters {
   lassign $extent x0 y0 x1 y1
-  lappend lines "stroke none" "fill #ff40ff" "rectangle [picture_box [expr {$x0 / double($dbu) - 1.0}] \
+  set colour [expr {[dict exists $used_clusters $cluster] ? "#40ff40" : "#ff40ff"}]
+  lappend lines "stroke none" "fill $colour" "rectangle [picture_box [expr {$x0 / double($dbu) - 1.0}] \
     [expr {$y0 / double($dbu) - 1.0}] [expr {$x1 / double($dbu) + 1.0}] [expr {$y1 / double($dbu) + 1.0}]]"
 }
 
