@@ -81,12 +81,12 @@ early: $(EARLY_INPUT)
 # own checks. The 1 GHz grade and then its spare-cell base are laid out
 # beside release 1.0 on the other cores, since the base reads the
 # grade's synthesis, and the fix in metal of release 2.2 follows on the
-# base's routed database. The ECO and the hand-off of the grade and the base
-# are built while release 1.0 is signed off. Sign-off runs one
-# configuration at a time, and the own checks of each configuration
-# run beside the next one's sign-off, each into its log under
-# build/checks/signoff, printed when it ends. Any failure fails the
-# target.
+# base's routed database. The ECO and the hand-offs of the grade, the
+# base and the fix are built while release 1.0 is signed off. Sign-off
+# runs one configuration at a time, and the own checks of each
+# configuration run beside the next one's sign-off, release 2.2's beside
+# its own, each into its log under build/checks/signoff, printed when it
+# ends. Any failure fails the target.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS    = probe-bench reset-sim scan-sim slvt-share check-floorplan cell-breakdown $(HANDOFF_CHECKS)
 GRADE_CONFIG := signoff/$(TOP)_1ghz.toml
@@ -127,11 +127,12 @@ signoff:
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$grade || status=1; \
 	cat $(SIGNOFF_LOGS)/grade_checks.log; \
-	$(MAKE) --no-print-directory spare-checks > $(SIGNOFF_LOGS)/spare_checks.log 2>&1 & spare=$$!; \
+	{ $(MAKE) --no-print-directory spare-checks > $(SIGNOFF_LOGS)/spare_checks.log 2>&1; spare=$$?; \
+	  $(MAKE) --no-print-directory metal-checks > $(SIGNOFF_LOGS)/metal_checks.log 2>&1 || spare=1; \
+	  exit $$spare; } & checks=$$!; \
 	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	wait $$spare || status=1; \
-	cat $(SIGNOFF_LOGS)/spare_checks.log; \
-	$(MAKE) --no-print-directory metal-checks || { echo "signoff: metal-checks failed"; status=1; }; \
+	wait $$checks || { echo "signoff: spare-checks or metal-checks failed"; status=1; }; \
+	cat $(SIGNOFF_LOGS)/spare_checks.log $(SIGNOFF_LOGS)/metal_checks.log; \
 	exit $$status
 
 # ================================================================

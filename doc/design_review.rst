@@ -376,8 +376,9 @@ detailed route stage found in the review of release 2.0.
        changed nets are routed, with the held wiring made special, and their
        wiring is spliced into the layout (plan, section 16.4, and
        integration notes, section 11).
-     - The frozen check (layers) of the first metal-only fix. No fix has
-       been made yet, so this cover stands open until then.
+     - The frozen check of release 2.2, the first metal-only fix, with V5,
+       M6, V6, M7, V7, M8, V8 and M9 held against release 2.1's final
+       layout (run N4), and its mask comparison (section 6)
    * - H2
      - The AXI block holds 281 ``clk_core`` registers (event counters,
        strobes, counter clear) beside about 217 on ``clk_axi``. A fix that
@@ -447,3 +448,103 @@ detailed route stage found in the review of release 2.0.
        fallback.
      - The stage seen to fail on a copy with one held neighbour shifted by
        one site (run W6); releases 1.0 and 2.0 come out byte for byte
+
+6. Release 2.2 Findings
+=======================
+
+The metal-only fix on the spare base was reviewed against the requirements,
+the plan with its section on release 2.2 and the project as released. Its
+findings are listed below, with W7 and W8, two findings of release 2.1's
+sign-off. The cover of H1 (section 5) is the frozen check of release 2.2,
+whose table holds V5, M6, V6, M7, V7, M8, V8 and M9 against release 2.1's
+final layout, and the mask comparison of the two GDS files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - J1
+     - The counters see each event one cycle late through the event strobes.
+       An add answered POOL_FULL in cycle x-1 and a counter clear in cycle x
+       leave the add in REJECT_COUNT, while a FULL_SEEN set from the
+       unregistered event is cleared. If the mapping adds a register only
+       where the source is far, that register exists only in the layout, and
+       the proof against the RTL fails or the specified cycle is one off.
+     - serious
+     - The RTL registers the POOL_FULL event once (``full_strobe``), in step
+       with the event strobes. The Interface Specification, sections 7.1 and
+       7.2, states the edge. The mapping only decides where the flop stands.
+     - The testbench's ``full_seen`` test (a CLEAR write at 16 offsets
+       around the add's counting edge), failing on
+       ``full_seen_unregistered``; the ``equiv`` and ``rtl`` checks of
+       release 2.2
+   * - J2
+     - The new synthesis shares no gate or net name with release 2.1's
+       netlist, so a difference of the two cannot isolate the change.
+       rdata[16]'s new cone is about 30 gates and rdata[0]'s as large,
+       against 12 NAND2, 12 NOR2 and six of each other gate in the north
+       region.
+     - serious
+     - The fix is a small change to release 2.1's netlist: an OR term on
+       each changed read data bit, the ENABLE gate on the stall strobe and
+       the new registers, 14 gates, 3 hold pads and 3 flops. It is
+       proved against the patched RTL and its synthesis.
+     - The mapping report of release 2.2 and its ``equiv`` and ``rtl``
+       checks
+   * - J3
+     - ev_stall runs about 200 um from the west ingress to the AXI block,
+       partly on M6 and M7. Rerouting it either replaces its M6 and M7 shapes
+       or adds a second 200 um route on M2 to M5.
+     - serious
+     - The stall gate stands on the strobe's D input, after the gate that
+       forms ev_stall, so the long nets keep their wiring. A net whose pins
+       change is routed again only if it has no wire on V5 or above, and
+       the patch script stops on any other.
+     - The frozen check (layers V5 to M9), the mask comparison, and the
+       wiring per layer of every changed net in the run record
+   * - J4
+     - The FULL_SEEN flop gets a functional D and joins a chain, and the
+       floorplan check, the scan shift simulation and the cell breakdown fail
+       any spare flop whose D, SI or SE is not on a tie net.
+     - serious
+     - The patch writes the list of spares it uses. The three checks take
+       listed spares as functional, expect a used flop on its chain with SE
+       on the scan enable, and fail an unlisted spare with a live pin.
+     - ``make metal-fault-checks``: each check fails on a copy with an
+       unlisted spare's input on a functional net
+   * - J5
+     - Whichever two north ``clk_core`` spare flops the fix takes, parts of
+       the north region lie 15.3 to 23.6 um from the nearest one left, and
+       release 2.1's spare report fails.
+     - moderate
+     - Release 2.2's spare report gives the reach of the spares left without
+       the 15 um bar and names the registers left out of 15 um of a spare
+       flop on their clock.
+     - ``make metal-report`` (4 north registers beyond 15 um, at most
+       19.2 um); ``make metal-report-probe``
+   * - W7
+     - The ``clk_core`` port skew at SS rose from 21.8 ps (release 2.0) to
+       36.6 ps (release 2.1), with ``u_ingress.word_q[25]`` 36.5 ps ahead of
+       the mean.
+     - moderate
+     - Traced on release 2.1's database. The 144 spare flops are clock
+       sinks when the tree is built, so the trunk split counts 4,698 sinks
+       for 4,560, and tap ``clk_core_trunk_3_0`` is built flat, driving 20
+       clock gates and 6 leaf buffers with 99.7 ps of slew. Port registers
+       under it arrive 28 to 35 ps early, and those under tap 3_5 lag by 17
+       to 26 ps. No gw_ path fails. The fix for a later layout is in
+       ``flow/lib/clock_tree.tcl``: take the spare flops' clock pins off
+       before the tree and hang each on an ungated leaf that clocks no port
+       register. Release 2.1 is not laid out again.
+     - The run record of release 2.2 (W7)
+   * - W8
+     - No CI run of release 2.1's final commit was made on an idle machine.
+     - minor
+     - A CI run of release 2.2's final commit on an idle machine, with its
+       time in the README.
+     - Open: the landing CI of release 2.2

@@ -410,3 +410,57 @@ estimates. Release 2.0 drew 53.9 mW with the same drop.
 The scan chains are release 2.0's (section 10): the chains are stitched
 after global placement, before the spares are created, and hold the same
 11,614 scan flops in the same order. The 144 spare flops are on no chain.
+
+12. Release 2.2
+===============
+
+Release 2.2 is release 2.1 with three register-level changes made in
+metal alone, and it takes release 2.1's place in the chip. Every
+base-layer mask of release 2.1 and its masks of V5 to M9 are reused, so a
+wafer held after the base layers of release 2.1 can be finished as release
+2.2 with new masks for M1 to M5 and V1 to V4. Clocks, port budgets,
+outline, pins, pin order, pin layers, reserved tracks and supply pins are
+release 2.1's. The LEF abstract, ``views/umtata_rpi_1ghz_metal/umtata_rpi.lef``,
+is equal to release 1.0's, and the timing models,
+``views/umtata_rpi_1ghz_metal/umtata_rpi.*.lib``, replace release 2.1's.
+
+12.1 What Software Sees
+-----------------------
+
+The register changes are given in the Interface Specification, sections 7,
+7.2 and 7.3, and are summed up below.
+
+=========== =============================== =================================
+Register    Release 2.1                     Release 2.2
+=========== =============================== =================================
+ID          0x5250_0802 (revision 2)        0x5250_0803 (revision 3)
+STATUS      [9:0] resting orders            [9:0] resting orders, [16]
+                                            FULL_SEEN
+STALL_COUNT every cycle with ``gw_valid``   only cycles with CTRL.ENABLE at 1
+            high and ``gw_ready`` low
+=========== =============================== =================================
+
+Driver software can tell the releases apart by the ID revision. A driver
+that read STALL_COUNT as gateway backpressure plus disabled time must take
+the disabled time from its own record of CTRL writes.
+
+12.2 Spares Used
+----------------
+
+The fix uses 20 of release 2.1's 1,224 spare cells, listed with their role
+in ``views/umtata_rpi_1ghz_metal/umtata_rpi.spares.rpt``. The three spare
+flops that became registers (``stall_enable``, ``full_strobe`` and
+``full_seen``) are on ``clk_core`` and joined scan chains 6 and 7 by
+metal, so the chains hold 1,452 to 1,453 flops. A later fix must start from
+release 2.2's layout and its list of spares left.
+
+12.3 Clocks, Power and Scan
+---------------------------
+
+The clock trees are release 2.1's, untouched by the fix. The mean
+insertion at the port registers is within 0.1 ps of release 2.1's at SS,
+TT and FF (``make metal-insertion``), so the chip's tree stays balanced as
+for release 2.1 (section 11.3). Power on the workload is 54.1 mW at TT and
+the static drop 1.80% on VDD and 1.64% on VSS (estimates, run N4), as for
+release 2.1. The scan ports, chains and shift timing are release 2.1's,
+with chains 6 and 7 one and two flops longer.

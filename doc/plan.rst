@@ -860,3 +860,97 @@ release 2.1.
 
 The figures of release 2.1 are those of its sign-off runs, given in the run
 record of the spare-cell base and in the README.
+
+17. Release 2.2: Metal-Only Fix on the Spare Base
+=================================================
+
+Release 2.2 is release 2.1 with three register-level changes made by
+changing metal alone, on release 2.1's routed layout, so that every
+base-layer mask and the masks of V5 to M9 are reused. It takes release
+2.1's place in the chip. Its sign-off configuration is
+``umtata_rpi_1ghz_metal``, with the grade's limits, and its clocks, modes,
+port prefixes and spare names are release 2.1's.
+
+17.1 Change
+-----------
+
+The changes are those of the Interface Specification, sections 7.2 and 7.3,
+and the ID revision 3.
+
+- STALL_COUNT counts a stalled cycle only with CTRL.ENABLE at 1. A new
+  ``clk_core`` register, ``stall_enable``, samples ENABLE on the edge on
+  which ``gw_ready``'s register does, and gates the stall strobe.
+- FULL_SEEN, STATUS bit 16. A new register, ``full_strobe``, takes the
+  POOL_FULL add event beside the counters' event strobes, and
+  ``full_seen`` is set by it and cleared by the counter clear like a
+  counter, so that it sees an add in the same cycle as REJECT_COUNT (review
+  finding J1).
+- ID revision 3, so ID bit 0 reads 1.
+
+The RTL change is a second patch over release 1.1's (``eco/metal/``), with
+its own design description. The testbench, model and run list have a
+second patch of their own, and each change has a test that was seen to fail
+on a fault patch (``tests/faults/``).
+
+17.2 Patch
+----------
+
+The fix is a small change to release 2.1's netlist, not the cones of a
+new synthesis, whose gate and net names share nothing with it (J2). A
+script builds it by query on release 2.1's final database
+(``flow/lib/metal_patch.tcl``) and maps each gate onto the nearest unused
+spare of its kind, and each new register onto the nearest unused spare
+flop on ``clk_core``. It taps release 2.1's nets only where the net has no
+wire on V5 or above.
+
+============================ =================================================
+Change                       Gates
+============================ =================================================
+stall strobe gate            AND2 on the strobe's D input, INV on the register
+``stall_enable``             flop, INV from CTRL.ENABLE, BUF and INV pair for
+                             hold on the ``clk_axi`` to ``clk_core`` path
+POOL_FULL decode             OR2, NAND2 and NOR2 beside the engine's
+                             m_status and m_add registers, AND2 with
+                             ack_valid beside the reject strobe
+``full_strobe``, ``full_seen`` two flops, OAI22 and AND2 for the next state
+STATUS bit 16                INV, AND2 with the STATUS decode, OR2 into the
+                             read data ahead of its load select
+ID bit 0                     AND2 of the ID decode and the load enable, OR2
+                             on the D input
+============================ =================================================
+
+The decode of POOL_FULL runs north on one new net, about 120 um from the
+engine's registers to the reject strobe. The stall event keeps its net and
+its route from the ingress, since its gate stands on the strobe's D input
+(J3).
+
+17.3 Layers and Routing
+-----------------------
+
+A net whose pins change keeps its name and driver and is routed again on
+M2 to M5 only, so it may have no wire on V5 or above, and the script stops
+on any other. Every other net of the layout keeps its wiring. The fix's
+nets are routed in a scratch session from the patched DEF, in which every
+other net is made special with its shapes as special wires, and the result
+is spliced into the patched DEF. The router does not hold end-of-line and
+corner spacing against special wires, so the spliced layout is checked
+against the technology's rules, and each fault beside a held wire is kept
+clear in the next round, for up to three rounds.
+
+Each used spare flop joins a scan chain by metal, ahead of the nearest
+``clk_core`` flop on a chain that can take one more, so that the eight
+chains stay within one flop of each other. Hold repair may use spare
+buffers and inverter pairs only.
+
+17.4 What Must Hold
+-------------------
+
+Every target of release 2.1 holds on release 2.2, read on the fixed
+layout. The sign-off frozen check keeps the base layers, pins, pin order
+and outline against release 2.1's final layout and holds V5 to M9. A mask
+comparison of the two GDS files shows every base layer and every held
+layer unchanged. The own checks of release 2.1 take the used spares as
+functional cells and still fail an unlisted spare with a live pin (J4).
+The spare report lists the spares used and those left, with the reach of
+those left, and names the registers left out of 15 um of a spare flop on
+their clock; the 15 um bar was release 2.1's and is not a bar here (J5).

@@ -549,3 +549,43 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - 8,523
      - release 2.1 spare base, section 8
+   * - N1
+     - release 2.2, the fix's nets routed by OpenROAD's detailed router with
+       every other wire special, spliced: 30 spacing faults beside held wires
+     - --
+     - --
+     - --
+     - 0
+     - 30
+     - 8,523
+     - release 2.2 metal-only fix, section 2
+   * - N2
+     - release 2.2, the same routed by the flow's router, round 1, spliced
+     - --
+     - --
+     - --
+     - 0
+     - 2
+     - 8,523
+     - release 2.2 metal-only fix, section 2
+   * - N3
+     - release 2.2, round 2 with N2's two places kept clear, spliced, final
+       stage and hand-off (flow's extraction)
+     - +0.051
+     - 0.000
+     - +0.013
+     - 0
+     - 0
+     - 8,523
+     - release 2.2 metal-only fix, sections 2 and 3
+   * - N4
+     - ``signoff run signoff/umtata_rpi_1ghz_metal.toml --record`` on N3:
+       SIGNOFF PASS (31), frozen base layers and V5 to M9 unchanged, every
+       own check of release 2.2 passed
+     - +0.048
+     - 0.000
+     - +0.010
+     - 0
+     - 0
+     - 8,523
+     - release 2.2 metal-only fix, section 7

@@ -8,29 +8,123 @@ execution size, with a fixed latency of 14 cycles. Since release 1.1 the
 exchange can suspend one liquidity provider at a time: the provider's adds
 are rejected and retail orders skip its resting orders, which stay in the
 book. It is one flat block, `umtata_rpi`, in ASAP7, with ten 256x64 SRAM
-macros, in four releases. Release 1.0 closes at 900 MHz, release 1.1 is
+macros, in five releases. Release 1.0 closes at 900 MHz, release 1.1 is
 the suspension ECO on release 1.0's routed layout, release 2.0 is release
-1.1's function at 1 GHz, laid out anew from synthesis, and release 2.1 is
-release 2.0 laid out again with a base of spare cells, so that a later fix
-needs new metal masks only. Releases 2.0 and 2.1 take the place of the
-other two in the chip. Release 2.1 has 47,105 synthesized standard cells
-(55,800 placed with scan, clock trees, repair, port buffers and 1,224 spare
-cells, 59,700 with taps and end caps).
+1.1's function at 1 GHz, laid out anew from synthesis, release 2.1 is
+release 2.0 laid out again with a base of spare cells, and release 2.2 is a
+fix made in metal alone on release 2.1's routed layout: STALL_COUNT gated
+by ENABLE, a FULL_SEEN flag in STATUS and ID revision 3. Releases 2.0, 2.1
+and 2.2 each take the place of the one before in the chip, and release 2.2
+reuses every base-layer mask of release 2.1 and its masks from V5 to M9.
+Release 2.2 has release 2.1's 55,805 placed standard cells (59,700 with
+taps and end caps), 20 of its 1,224 spare cells now in use.
 
-![Routed layout of release 2.1](doc/images/layout_1ghz_spare.png)
+![Routed layout of release 2.2](doc/images/layout_1ghz_metal.png)
 
-The picture is the routed block of release 2.1 from run Q4 (Run Record:
-Release 2.1, Spare-Cell Base), drawn by `scripts/layout_picture.tcl` and
-scaled down by `make spare-doc-picture`. Wires and fill cells are hidden,
+The picture is the routed block of release 2.2 from run N3 (Run Record:
+Release 2.2, Metal-Only Fix), drawn by `scripts/layout_picture.tcl` and
+scaled down by `make metal-doc-picture`. Wires and fill cells are hidden,
 the ten macros are outlined in yellow with their names from the plan's
 macro table (L0 to L7 for the level tables, P0 and P1 for the pool banks),
-the three placement regions of the floorplan in blue, and the 72 spare
-clusters are drawn as magenta boxes. The pool's flop arrays fill the west
-region, the walk logic and fill decisions stand in the band between the
-macro rows, the output queues fill the east region and the AXI4-Lite block
-the north one (Umtata-RPI Block Plan, section 6). Releases 2.0 and 2.1 keep
-release 1.0's outline, macro rows and pins, and their cells are placed
-anew.
+the three placement regions of the floorplan in blue, the spare clusters
+in magenta, and the eight clusters whose spares the fix uses in green, one
+in the band beside the engine's registers and seven in the AXI block's
+region. The pool's flop arrays fill the west region, the walk logic and
+fill decisions stand in the band between the macro rows, the output queues
+fill the east region and the AXI4-Lite block the north one (Umtata-RPI
+Block Plan, section 6). Releases 2.0 to 2.2 keep release 1.0's outline,
+macro rows and pins.
+
+## Release 2.2
+
+Release 2.2 changes three registers of release 2.1 by metal alone, on
+release 2.1's routed layout (Umtata-RPI Block Plan, section 17; Interface
+Specification, sections 7.1 to 7.3). STALL_COUNT counts a stalled cycle
+only with CTRL.ENABLE at 1, judged with the ENABLE value that `gw_ready` of
+that cycle follows. STATUS bit 16, FULL_SEEN, is set by every add answered
+POOL_FULL on the edge on which REJECT_COUNT counts it and is cleared with
+the counters. ID reads revision 3. The RTL change is a second patch over
+release 1.1's, in `eco/metal/`, with its own design description, and the
+testbench, model and run list have a second patch with a test for each
+change, each seen to fail on a fault patch of its own (`make
+metal-bench-faults`).
+
+The fix is a small change to release 2.1's netlist, built by query on its
+final database (`flow/lib/metal_patch.tcl`) and mapped onto the nearest
+unused spares: 14 logic gates, 3 hold pads (a buffer and an inverter pair on
+the `clk_axi` to `clk_core` path of CTRL.ENABLE) and 3 spare flops on
+`clk_core`, which joined scan chains 6 and 7 by metal. Every cell and fill
+cell keeps its name, master and place. The 31 nets whose pins changed have
+no wire on V5 or above, and were routed again with the 20 new nets on M2 to
+M5, in a scratch copy in which every other wire is special, and spliced
+into release 2.1's layout. Only M2 to M5 and V1 to V4 changed in the GDS.
+The fix has its own flow folder, `flow/umtata_rpi_1ghz_metal/`, build
+folder, `build/1ghz_metal/`, and configuration,
+`signoff/umtata_rpi_1ghz_metal.toml`, which includes the grade's limits
+unchanged, proves the final netlist against the synthesis of the patched
+RTL and the patched RTL, runs the patched testbench and run list at the
+grade's periods, plants the two probe testbench faults, and keeps in its
+frozen table the base layers, pins, pin order and outline against release
+2.1's final layout, with V5, M6, V6, M7, V7, M8, V8 and M9 held.
+
+The record run N4 (`signoff run signoff/umtata_rpi_1ghz_metal.toml
+--record` on the layout of run N3) gave SIGNOFF PASS with 31 checks
+passed, and recorded release 2.2 alone: the rows of releases 1.0 to 2.1 in
+`runs/signoff.csv` were not recorded again. Every own check of release 2.2
+passed beside it (`make metal-checks`, 16 checks). The frozen check found
+no change of the base layers, pins, pin order and outline, and none on V5
+to M9, and the mask comparison of the two GDS files found only M2 to M5 and
+V1 to V4 changed. Release 2.2 is not yet declared: the release run, `make
+signoff` from a clean clone with all five configurations, has not been
+made, so the table below is that of N4 on the checkout's layout.
+
+The table gives each target against the figure of N4, with the run or
+check that gave it.
+
+| Target | Required | Release 2.2 | From |
+|---|---|---|---|
+| Clock | 1,000 MHz at SS, 0.63 V, 100 C with OCV | setup +48 ps (SS), hold +10 ps (FF) | N4 `slack` |
+| Port budgets | gw 500, tr 445, md 555, axi 1,100 ps | held by sign-off | N4 `sdc`, `slack` |
+| Retail throughput | one order every 20 cycles (20 ns) | 20 cycles, also with a provider suspended | N4 `bench` |
+| Add and cancel throughput | one every 4 cycles | 4 cycles | N4 `bench` |
+| Retail latency | equal for every order, at most 14 | 14 in every run, spread 0 | N4 `goals` |
+| The change | STALL_COUNT gated by ENABLE, FULL_SEEN, ID revision 3 | every bench run passes; each new test fails on its fault patch | N4 `bench`, `make metal-bench-faults` |
+| Equivalence | final netlist against the synthesis of the patched RTL and the patched RTL | pass, 11,623 registers | N4 `equiv`, `rtl` |
+| Metal only | cells, fill, base layers and V5 to M9 of release 2.1 | 0 cells added, removed, moved or resized; 0 changes of base layers and of V5 to M9; 51 nets rerouted | N4 `frozen` |
+| Masks | base layers and V5 to M9 unchanged | unchanged; M2 to M5 and V1 to V4 changed | `make metal-mask-compare` |
+| Outline and pins | release 1.0's | 222.1 x 125.3 um, 27,825 um2; 0 changes of pins, order and outline | N4 `frozen`, `goals` |
+| LEF abstract | equal to release 1.0's | equal line for line; no implant layer added | `make metal-abstract` |
+| Clock insertion | release 2.1's, trees untouched | within 0.1 ps of release 2.1's at SS, TT and FF; `clk_core` -6.1 ps, `clk_axi` +0.4 ps against release 1.0's at SS | `make metal-insertion` |
+| SLVT share | at most 32% of cells | 0% | `make metal-slvt-share` |
+| Static IR drop | 2% per rail, 1.5 mW per SRAM | 1.80% VDD, 1.64% VSS (estimate) | N4 `ir` |
+| Power on the workload | | 54.1 mW at TT (estimate) | N4 `power` |
+| Rule report | trunks on M6 and M7, reserved tracks free, padding | pass: 0 runs off M6-M7 on 148 trunk nets, 0 of 47,036 shapes on reserved tracks, 30,171 cells padded | `make metal-handoff` |
+| Scan | eight chains within one flop, used spare flops on their chains | 1,452 to 1,453 flops, 3 used spare flops in chains 6 and 7 | `make metal-scan-sim`, `make metal-check-floorplan` |
+| Spares | used ones listed, the rest pure | 20 used (3 flops, 14 gates, 3 hold pads), 1,204 left; 4 north registers beyond 15 um of a spare flop left, at most 19.2 um | `make metal-report` |
+| DRC and LVS | no error beyond a stock block's | pass (60 sampled windows of 299, seed 0) | N4 `drc`, `lvs` |
+| Timing models | within 15 ps of the block | 736 port checks at each of SS, TT and FF within the check's window (6 ps above, 15 ps below the block) | hand-off Liberty check |
+
+What is open or rests on less than a full check for release 2.2 is listed
+below.
+
+- The release run and the declaration of release 2.2, and a CI run of its
+  final commit on an idle machine (review finding W8).
+- The port skew of release 2.1 at SS on `clk_core` (36.6 ps, limit 50 ps)
+  stays, since its layout is the base. Its cause, the spare flops as sinks
+  when the tree is built, is traced in the run record of release 2.2
+  (section 6), with the fix of the flow for a later layout.
+- The changed nets were routed again whole on M2 to M5, since none had a
+  wire on V5 or above, not only at their ends.
+- The flow's own equivalence check gave no answer on the patched netlist
+  (`tools/README.rst`), so release 2.2's proof rests on the sign-off run.
+- Coverage and mutants repeat release 2.1's figures and survivors: 100% of
+  lines, 99.7% of branches, 28 of 30 and 18 of 20 mutants caught, with no
+  mutant in the new logic.
+- DRC is sampled, LVS extracts no device and takes the SRAMs as black
+  boxes, and power, drop and the SRAM paths rest on the typical-only SRAM
+  view (estimates).
+- The open weaknesses of release 1.1's testbench, listed under release
+  1.1, hold for release 2.2, whose testbench adds to it.
 
 ## Release 2.1
 
@@ -405,6 +499,7 @@ runs.
 | 1.1 | lock, design, bench, coverage, mutants, probe testbench of the patched copy | the ECO, its hand-off, sign-off run and own checks |
 | 2.0 | design description, lock, design and bench at 1 GHz; synthesis, placement, equivalence, early sign-off | routing, hand-off, sign-off run and own checks |
 | 2.1 | placement with spares, floorplan check with spares, early sign-off | routing, hand-off with the spare report, sign-off run and own checks (spare report and its probe, the checks seen failing on a spare flop with a functional D, unit margin) |
+| 2.2 | the patched copy, lock, design and bench of its configuration (the patched testbench and its 12 runs at 1 GHz, with the three new tests) | the fix in metal on release 2.1's routed layout, hand-off, sign-off run (with coverage, mutants, equivalence and the frozen layers) and own checks (used-spare checks and their faulty copy, fault patches of the change, spare report and its probe, mask comparison and its probe, insertion, paths) |
 
 The main make targets are below.
 
@@ -414,7 +509,7 @@ The main make targets are below.
 | `make place` | floorplan, scan and placement in `build/pnr/` |
 | `make layout` | clock trees, routing, fill and GDS in `build/pnr/` |
 | `make equiv EQUIV_NETLIST=F` | equivalence of a netlist with the RTL |
-| `make signoff` | the layouts, hand-offs, sign-off runs and own checks of releases 1.0, 1.1, 2.0 and 2.1 |
+| `make signoff` | the layouts, hand-offs, sign-off runs and own checks of releases 1.0, 1.1, 2.0, 2.1 and 2.2 |
 | `make handoff` | GDS, netlists, SPEF, SDC, LEF abstract, Liberty, rule and clock reports in `build/handoff/`, with the view checks |
 | `make views-update` | the hand-off, then its LEF and Liberty copied to `views/` |
 | `make check-floorplan`, `make rule-report`, `make clock-report`, `make cell-breakdown` | own layout checks |
@@ -436,6 +531,14 @@ The main make targets are below.
 | `make spare-fault-checks` | the floorplan check, scan simulation and cell breakdown seen to fail on a copy with one spare flop's D on a functional net |
 | `make spare-margin` | setup margin at SS per unit and region, for a fix in metal |
 | `make spare-checks` | every own check of release 2.1 |
+| `make metal-source`, `make metal-synth` | the copy of release 1.1's source with release 2.2's patches in `build/metal/src/`, and its synthesis for the proofs |
+| `make metal-layout` | release 2.1's layout, then the fix in metal on it, to GDS and picture in `build/1ghz_metal/pnr/` |
+| `make metal-handoff`, `make metal-views-update` | the hand-off of release 2.2 with its spare report, and its LEF, Liberty and spare report copied to `views/umtata_rpi_1ghz_metal/` |
+| `make metal-mask-compare`, `make metal-mask-probe` | XOR of release 2.1's and 2.2's GDS per layer, and the comparison seen to fail on a copy with one V5 cut moved |
+| `make metal-report`, `make metal-report-probe` | spares used and left with the reach of those left, and the report seen to fail with one used spare left off the list |
+| `make metal-fault-checks`, `make metal-bench-faults` | the three checks that read the used spares seen to fail on an unlisted spare with a live input, and the four fault patches of the change each failing its test |
+| `make metal-paths` | setup and hold at the fix's endpoints in releases 2.1 and 2.2 |
+| `make metal-checks` | every own check of release 2.2 |
 
 ## Tools
 
@@ -455,5 +558,7 @@ taken from `$FLOW_HOME/platforms/asap7`; a run-time copy of its LEF goes to
 - `designs/`: the design description of release 2.0, written by `scripts/grade_design.py`.
 - `flow/umtata_rpi_1ghz/`: the layout settings of release 2.0, on top of the block's.
 - `flow/umtata_rpi_1ghz_spare/`: the layout settings of release 2.1 with its spare cells, on top of the grade's.
-- `views/`: the committed LEF abstract and timing models of release 1.0, of release 2.0 in `views/umtata_rpi_1ghz/`, and of release 2.1 with its spare inventory in `views/umtata_rpi_1ghz_spare/`.
+- `eco/metal/`: the RTL, testbench and run list change of release 2.2, as patches over release 1.1's, with its design description.
+- `flow/umtata_rpi_1ghz_metal/`: the settings of release 2.2's fix in metal, on top of release 2.1's.
+- `views/`: the committed LEF abstract and timing models of release 1.0, of release 2.0 in `views/umtata_rpi_1ghz/`, of release 2.1 with its spare inventory in `views/umtata_rpi_1ghz_spare/`, and of release 2.2 with its spares used and left in `views/umtata_rpi_1ghz_metal/`.
 - `runs/`: the table of runs and a record of each.
