@@ -537,7 +537,7 @@ final layout, and the mask comparison of the two GDS files.
        for 4,560, and tap ``clk_core_trunk_3_0`` is built flat, driving 20
        clock gates and 6 leaf buffers with 99.7 ps of slew. Port registers
        under it arrive 28 to 35 ps early, and those under tap 3_5 lag by 17
-       to 26 ps. No gw_ path fails. The fix for a later layout is in
+       to 26 ps. No ``gw_`` path fails. The fix for a later layout is in
        ``flow/lib/clock_tree.tcl``: take the spare flops' clock pins off
        before the tree and hang each on an ungated leaf that clocks no port
        register. Release 2.1 is not laid out again.

@@ -912,7 +912,8 @@ stall strobe gate            AND2 on the strobe's D input, INV on the register
 POOL_FULL decode             OR2, NAND2 and NOR2 beside the engine's
                              m_status and m_add registers, AND2 with
                              ack_valid beside the reject strobe
-``full_strobe``, ``full_seen`` two flops, OAI22 and AND2 for the next state
+FULL_SEEN registers          ``full_strobe`` and ``full_seen`` flops, OAI22
+                             and AND2 for the next state
 STATUS bit 16                INV, AND2 with the STATUS decode, OR2 into the
                              read data ahead of its load select
 ID bit 0                     AND2 of the ID decode and the load enable, OR2

@@ -126,18 +126,18 @@ gives the flow's slack (worst of the slow and fast corners, extracted
 wires, functional constraints) at the fix's endpoints, beside release 2.1's at
 the same pins (``make metal-paths``).
 
-============================================= ============ ============
-Endpoint                                      Release 2.1  Release 2.2
-============================================= ============ ============
-``event_strobe[6]`` D, setup / hold           +166.9 / +56.7 +144.1 / +59.7
-``rdata[16]`` D, setup / hold                 +277.6 / +47.2 +242.4 / +53.9
-``rdata[0]`` D, setup / hold                  +321.9 / +34.7 +280.8 / +52.5
-``stall_enable`` D, setup / hold              tied         +653.4 / +17.1
-``full_strobe`` D, setup / hold               tied         +475.6 / +97.1
-``full_seen`` D, setup / hold                 tied         +411.2 / +50.3
-used flops' SI, worst hold                    tied         +18.2
-next flops' SI, worst hold                    +22.0        +24.2
-============================================= ============ ============
+=================================== ========= ========= ========= =========
+Endpoint                            2.1 setup 2.1 hold  2.2 setup 2.2 hold
+=================================== ========= ========= ========= =========
+``event_strobe[6]`` D               +166.9    +56.7     +144.1    +59.7
+``rdata[16]`` D                     +277.6    +47.2     +242.4    +53.9
+``rdata[0]`` D                      +321.9    +34.7     +280.8    +52.5
+``stall_enable`` D                  tied      tied      +653.4    +17.1
+``full_strobe`` D                   tied      tied      +475.6    +97.1
+``full_seen`` D                     tied      tied      +411.2    +50.3
+used flops' SI, worst               tied      tied      +825.3    +18.2
+next flops' SI, worst               +828.9    +22.0     +825.9    +24.2
+=================================== ========= ========= ========= =========
 
 The fix takes at most 41 ps from a path that had at least +167 ps, and
 every changed path keeps at least +144 ps, against the block's worst setup
@@ -195,7 +195,7 @@ and the leaf trees. The trunk split counted 4,698 sinks for release 2.0's
 ps of slew, drove 20 clock gates and 6 leaf buffers directly in release
 2.1, over 153 um of wire with 99.7 ps of slew. The ungated ``word_q[0..8]``,
 ``[13]``, ``[15]``, ``[25]``, ``[34]`` and ``[37]`` then sit one buffer below
-the tap and arrive 28 to 35 ps ahead of the mean, while the gw_ registers
+the tap and arrive 28 to 35 ps ahead of the mean, while the ``gw_`` registers
 under tap 3_5 lag by 17 to 26 ps (10 to 12 ps in release 2.0). 111 of the
 347 port registers share a leaf with spare flops. No tree buffer moved.
 
@@ -203,24 +203,24 @@ Stage 3_1 alone was run again on copies of release 2.1's placement, with
 port skew read by ``scripts/clock_report.tcl`` on the placement estimate at
 SS.
 
-============================================ ========= =========
-Stage 3_1 run                                Tree skew Port skew
-============================================ ========= =========
-release 2.0                                  26.9 ps   18.7 ps
-release 2.1 as built                         42.7 ps   32.2 ps
-spare flops off the clock                    22.4 ps   22.2 ps
-then each spare on its nearest leaf          --        28.6 ps
-then on the nearest leaf with no port register --      21.9 ps
-============================================ ========= =========
+=============================================== ========= =========
+Stage 3_1 run                                   Tree skew Port skew
+=============================================== ========= =========
+release 2.0                                     26.9 ps   18.7 ps
+release 2.1 as built                            42.7 ps   32.2 ps
+spare flops off the clock                       22.4 ps   22.2 ps
+then each spare on its nearest leaf             --        28.6 ps
+then on the nearest leaf with no port register  --        21.9 ps
+=============================================== ========= =========
 
-The skew costs the gw_ inputs nothing that fails. On the flow's extraction
-the worst gw_ setup at SS is +46.4 ps (release 2.0: +41.7 ps), and the
+The skew costs the ``gw_`` inputs nothing that fails. On the flow's extraction
+the worst ``gw_`` setup at SS is +46.4 ps (release 2.0: +41.7 ps), and the
 worst hold at FF +15.3 ps (release 2.0: +19.7 ps). The setup lost falls on
 registers with at least +65 ps left (``word_q[25]`` loses 34.8 ps and keeps
 +101 ps), and the hold lost on the late registers of tap 3_5 (``valid_q``
-loses 17 ps at FF and keeps +40 ps). Without the skew the worst gw_ setup
-would be about +25 ps, so a layout that removes it must check gw_ setup at
-SS and gw_data hold at FF again.
+loses 17 ps at FF and keeps +40 ps). Without the skew the worst ``gw_`` setup
+would be about +25 ps, so a layout that removes it must check ``gw_`` setup at
+SS and ``gw_data`` hold at FF again.
 
 It is a fault of the flow. For a later layout it is fixed in
 ``flow/lib/clock_tree.tcl``: the spare flops' clock pins come off before
