@@ -287,7 +287,17 @@ The mean clock insertion at the port registers at SS, TT and FF is within
 not touched, and so within 10 ps of release 1.0's at SS (``clk_core``
 -6.1 ps, ``clk_axi`` +0.4 ps).
 
-8. What Failed or Went Unchecked
+8. CI Run C7
+============
+
+C7 was ``bash .ci/run`` in a clean clone of 610592f with an empty HOME,
+started beside the release run R13. It passed all 24 steps in 962 s. The
+two new steps, the patched copy of release 2.2 and the lock, design and
+bench checks of its configuration (12 runs at 1 GHz), ran in the grade's
+lane beside the grade's bench and took 302 s; the longest lane was release
+1.0's function checks (961 s). The machine was not idle.
+
+9. What Failed or Went Unchecked
 ================================
 
 - N1's router passed end-of-line and corner spacing faults beside special

@@ -589,3 +589,13 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - 8,523
      - release 2.2 metal-only fix, section 7
+   * - C7
+     - CI, ``.ci/run`` in a clean clone of 610592f beside R13: 24 passed in
+       16 min 2 s, release 2.2's bench 302 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release 2.2 metal-only fix, section 8

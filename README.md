@@ -480,15 +480,16 @@ generator, runs the lock, design and bench checks of its configuration
 grade with its own flow. For release 2.1 it places the grade's synthesized
 netlist with the spare cells, runs the floorplan check on that placement
 (spares included) and runs the early sign-off of release 2.1's
-configuration on it. The steps run in five lanes side by side, and the
-grade's placement and release 2.1's run side by side within the grade's
-lane. From a clean clone of 7425fc4 with an empty HOME it passed all 22
-steps in 18 minutes 23 seconds (run C6), on a machine that was running the
-release run R12 at the same time. The longest lane was release 1.0's
-function checks, 1,102 s. The grade's lane took 649 s: its synthesis, then
-the grade's placement, equivalence and early check (627 s) beside release
-2.1's placement, floorplan check and early check (635 s). No run of CI on
-an idle machine was made for the final commits.
+configuration on it. For release 2.2 it makes the patched copy and runs
+the lock, design and bench checks of its configuration (the patched
+testbench and its 12 runs at 1 GHz). The steps run in five lanes side by
+side, and the grade's placement, release 2.1's and release 2.2's bench run
+side by side within the grade's lane. From a clean clone of 610592f with
+an empty HOME it passed all 24 steps in 16 minutes 2 seconds (run C7), on
+a machine that was running the release run R13 at the same time. The
+longest lane was release 1.0's function checks, 961 s, and release 2.2's
+bench took 302 s beside the grade's bench (257 s). No run of CI on an idle
+machine was made for the final commits.
 
 The table gives what CI runs for each release and what only `make signoff`
 runs.
