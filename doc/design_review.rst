@@ -547,4 +547,5 @@ final layout, and the mask comparison of the two GDS files.
      - minor
      - A CI run of release 2.2's final commit on an idle machine, with its
        time in the README.
-     - Open: the landing CI of release 2.2
+     - Open: CI run C7 ran beside the release run R13, not on an idle
+       machine

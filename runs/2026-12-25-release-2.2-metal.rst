@@ -297,8 +297,42 @@ bench checks of its configuration (12 runs at 1 GHz), ran in the grade's
 lane beside the grade's bench and took 302 s; the longest lane was release
 1.0's function checks (961 s). The machine was not idle.
 
-9. What Failed or Went Unchecked
-================================
+9. Release Run R13
+==================
+
+R13 was ``make signoff SIGNOFF_JOBS=10`` in a clean clone of 610592f
+beside the checkout, with an empty HOME, in 3 h 5 min (11,075 s), with CI
+run C7 beside it in its first 16 minutes. It built release 1.0's layout on
+CPUs 0 to 7, and the grade's, release 2.1's and then release 2.2's on CPUs
+8 to 14, the ECO and the five hand-offs, and ran the five sign-off runs one
+at a time::
+
+    SIGNOFF PASS umtata_rpi: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS umtata_rpi_suspend: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS umtata_rpi_1ghz: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS umtata_rpi_1ghz_spare: 32 passed; not applicable: antenna, levels
+    SIGNOFF FAIL umtata_rpi_1ghz_metal (not signed off): 31 passed; failed: rebuilt; not applicable: antenna, levels
+    metal-checks: PASS, 16 checks on build/1ghz_metal/pnr
+
+Every own check of the five databases passed, and the record checks of all
+five configurations passed. The final DEFs of releases 1.0, 2.0, 2.1 and
+2.2 were byte for byte those of the checkout. Release 2.2's rebuilt check
+failed on one view::
+
+    views/umtata_rpi_1ghz_metal/umtata_rpi.spares.rpt differs from build/1ghz_metal/handoff/umtata_rpi.spares.rpt
+
+The committed spare report had been written before the report script named,
+in its list of registers out of reach, the register that each used spare
+flop became (``spare_051_flop_0 (u_axi_regs.stall_enable)``), and the
+script was committed after it. The checkout's hand-off had kept the older
+report, since the report is rebuilt only when its inputs change, so N4's
+rebuilt check compared two old copies. The view was renewed from the
+committed script in f2fc04b; it equals R13's built report. Release 2.2 is
+not declared: a release run of the commit with the renewed view has not
+been made.
+
+10. What Failed or Went Unchecked
+=================================
 
 - N1's router passed end-of-line and corner spacing faults beside special
   wiring (section 2). The route stage now runs in the flow's router and
@@ -315,9 +349,10 @@ lane beside the grade's bench and took 302 s; the longest lane was release
 - DRC is sampled (60 of 299 windows, seed 0). LVS extracts no device and
   takes the SRAMs as black boxes. Power, drop and the paths through the
   SRAMs rest on the typical-only SRAM view and are estimates.
-- The release run of release 2.2 (``make signoff`` in a clean clone with
-  all five configurations) has not been made, and no CI run of release
-  2.2's final commit on an idle machine either (finding W8).
+- The release run R13 failed release 2.2's rebuilt check on a stale
+  committed spare report (section 9). No release run of the commit with
+  the renewed view was made, and no CI run on an idle machine either
+  (finding W8).
 - The port skew of release 2.1 (W7) stays in release 2.2, and the fix of
   the flow for a later layout (section 6) was tried at stage 3_1 alone,
   with no routed figure.

@@ -599,3 +599,15 @@ macros. A dash marks a figure that the stage does not give.
      - --
      - --
      - release 2.2 metal-only fix, section 8
+   * - R13
+     - ``make signoff`` in a clean clone of 610592f beside the checkout:
+       SIGNOFF PASS for releases 1.0, 1.1, 2.0 and 2.1, SIGNOFF FAIL for
+       release 2.2 on its rebuilt spare report alone (31 passed); every own
+       check passed
+     - +0.048
+     - 0.000
+     - +0.010
+     - 0
+     - 0
+     - 8,523
+     - release 2.2 metal-only fix, section 9

@@ -74,9 +74,14 @@ passed, and recorded release 2.2 alone: the rows of releases 1.0 to 2.1 in
 passed beside it (`make metal-checks`, 16 checks). The frozen check found
 no change of the base layers, pins, pin order and outline, and none on V5
 to M9, and the mask comparison of the two GDS files found only M2 to M5 and
-V1 to V4 changed. Release 2.2 is not yet declared: the release run, `make
-signoff` from a clean clone with all five configurations, has not been
-made, so the table below is that of N4 on the checkout's layout.
+V1 to V4 changed. Release 2.2 is not yet declared. The release run R13, `make signoff
+SIGNOFF_JOBS=10` in a clean clone of 610592f with an empty HOME, took 3 h 5
+min and gave SIGNOFF PASS for releases 1.0, 1.1, 2.0 and 2.1, and every own
+check of the five databases passed, with the final DEFs byte for byte the
+checkout's. Release 2.2's run passed 31 checks and failed `rebuilt` on its
+committed spare report, which predated the report script as committed; the
+view was renewed in f2fc04b, and no release run of that commit has been
+made. The table below is that of N4 on the checkout's layout.
 
 The table gives each target against the figure of N4, with the run or
 check that gave it.
@@ -107,8 +112,10 @@ check that gave it.
 What is open or rests on less than a full check for release 2.2 is listed
 below.
 
-- The release run and the declaration of release 2.2, and a CI run of its
-  final commit on an idle machine (review finding W8).
+- The declaration of release 2.2: a release run of f2fc04b or later, after
+  R13 failed only release 2.2's rebuilt check on a stale view, and a CI
+  run of release 2.2's final commit on an idle machine (review finding
+  W8).
 - The port skew of release 2.1 at SS on `clk_core` (36.6 ps, limit 50 ps)
   stays, since its layout is the base. Its cause, the spare flops as sinks
   when the tree is built, is traced in the run record of release 2.2
