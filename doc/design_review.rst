@@ -547,5 +547,6 @@ final layout, and the mask comparison of the two GDS files.
      - minor
      - A CI run of release 2.2's final commit on an idle machine, with its
        time in the README.
-     - Open: CI run C7 ran beside the release run R13, not on an idle
-       machine
+     - CI run C8 of release 2.2's commit d44c7fd on an otherwise idle
+       machine: 24 of 24 steps in 17 min 59 s, given in the README (run
+       record of release 2.2, section 11)

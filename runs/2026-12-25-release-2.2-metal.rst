@@ -327,11 +327,57 @@ flop became (``spare_051_flop_0 (u_axi_regs.stall_enable)``), and the
 script was committed after it. The checkout's hand-off had kept the older
 report, since the report is rebuilt only when its inputs change, so N4's
 rebuilt check compared two old copies. The view was renewed from the
-committed script in f2fc04b; it equals R13's built report. Release 2.2 is
-not declared: a release run of the commit with the renewed view has not
-been made.
+committed script in f2fc04b; it equals R13's built report. Release 2.2
+was not declared on R13, and the release run of the commit with the
+renewed view is R14 (section 10).
 
-10. What Failed or Went Unchecked
+10. Release Run R14
+===================
+
+R14 was ``make signoff SIGNOFF_JOBS=10`` in a clean clone of d44c7fd, the
+commit with the renewed spare report, beside the checkout, with an empty
+HOME and nothing else running, in 3 h 43 min (13,352 s)::
+
+    SIGNOFF PASS umtata_rpi: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS umtata_rpi_suspend: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS umtata_rpi_1ghz: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS umtata_rpi_1ghz_spare: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS umtata_rpi_1ghz_metal: 32 passed; not applicable: antenna, levels
+    metal-checks: PASS, 16 checks on build/1ghz_metal/pnr
+
+Every own check of the five databases and hand-offs passed (ECO 8, grade
+9, spare base 13, release 2.2 16), and the record checks of all five
+configurations passed. The final DEFs of releases 1.0, 1.1, 2.0, 2.1 and
+2.2 were byte for byte those of the checkout. Release 2.2 is commit
+d44c7fd and is signed off.
+
+Four of the five sign-off runs took longer than in R13 on the same
+commands, as the table below gives from the times of their output folders.
+
+======================= ======== ========
+Configuration           R13      R14
+======================= ======== ========
+umtata_rpi              32 min   49 min
+umtata_rpi_suspend      29 min   37 min
+umtata_rpi_1ghz         34 min   37 min
+umtata_rpi_1ghz_spare   25 min   32 min
+umtata_rpi_1ghz_metal   36 min   34 min
+======================= ======== ========
+
+The layouts were built byte for byte as before, and CI run C8 right after
+was slower than C7 too (section 11), so the machine ran slower during R14.
+The cause was not traced.
+
+11. CI Run C8
+=============
+
+C8 was ``bash .ci/run`` in a clean clone of d44c7fd with an empty HOME,
+started when R14 had ended, on an otherwise idle machine (finding W8). It
+passed all 24 steps in 1,079 s (17 min 59 s). The longest lane was release
+1.0's function checks, 1,078 s against 961 s in C7, and release 2.2's
+bench took 273 s.
+
+12. What Failed or Went Unchecked
 =================================
 
 - N1's router passed end-of-line and corner spacing faults beside special
@@ -350,9 +396,8 @@ been made.
   takes the SRAMs as black boxes. Power, drop and the paths through the
   SRAMs rest on the typical-only SRAM view and are estimates.
 - The release run R13 failed release 2.2's rebuilt check on a stale
-  committed spare report (section 9). No release run of the commit with
-  the renewed view was made, and no CI run on an idle machine either
-  (finding W8).
+  committed spare report (section 9). The view was renewed, and R14 on
+  that commit passed (section 10).
 - The port skew of release 2.1 (W7) stays in release 2.2, and the fix of
   the flow for a later layout (section 6) was tried at stage 3_1 alone,
   with no routed figure.

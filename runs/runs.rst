@@ -611,3 +611,25 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - 8,523
      - release 2.2 metal-only fix, section 9
+   * - R14
+     - ``make signoff`` in a clean clone of d44c7fd beside the checkout:
+       SIGNOFF PASS for releases 1.0, 1.1, 2.0, 2.1 and 2.2 (32 passed),
+       every own check passed, final DEFs the checkout's; release 2.2
+       declared
+     - +0.048
+     - 0.000
+     - +0.010
+     - 0
+     - 0
+     - 8,523
+     - release 2.2 metal-only fix, section 10
+   * - C8
+     - CI, ``.ci/run`` in a clean clone of d44c7fd on an otherwise idle
+       machine: 24 passed in 17 min 59 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release 2.2 metal-only fix, section 11

@@ -74,14 +74,21 @@ passed, and recorded release 2.2 alone: the rows of releases 1.0 to 2.1 in
 passed beside it (`make metal-checks`, 16 checks). The frozen check found
 no change of the base layers, pins, pin order and outline, and none on V5
 to M9, and the mask comparison of the two GDS files found only M2 to M5 and
-V1 to V4 changed. Release 2.2 is not yet declared. The release run R13, `make signoff
-SIGNOFF_JOBS=10` in a clean clone of 610592f with an empty HOME, took 3 h 5
-min and gave SIGNOFF PASS for releases 1.0, 1.1, 2.0 and 2.1, and every own
-check of the five databases passed, with the final DEFs byte for byte the
-checkout's. Release 2.2's run passed 31 checks and failed `rebuilt` on its
-committed spare report, which predated the report script as committed; the
-view was renewed in f2fc04b, and no release run of that commit has been
-made. The table below is that of N4 on the checkout's layout.
+V1 to V4 changed.
+
+Release 2.2 is commit d44c7fd. The release run R14 was `make signoff
+SIGNOFF_JOBS=10` in a clean clone of d44c7fd beside the checkout, with an
+empty HOME, in 3 h 43 min (13,352 s). It rebuilt the four layouts, the ECO,
+the fix in metal and the five hand-offs, and compared the lock and the
+recorded figures of each configuration. The `signoff` command gave SIGNOFF
+PASS for releases 1.0, 1.1, 2.0, 2.1 and 2.2, release 2.2 with 32 checks
+passed, and every own check of the five databases and hand-offs passed
+(release 2.2's 16). The final DEFs of releases 1.0, 1.1, 2.0, 2.1 and 2.2
+were byte for byte those of the checkout. The release run before it, R13
+on 610592f, had failed release 2.2's `rebuilt` check on a committed spare
+report older than the report script, renewed in f2fc04b. Release 2.2 is
+signed off. The table below is that of N4 on the checkout's layout, which
+R14 built again unchanged.
 
 The table gives each target against the figure of N4, with the run or
 check that gave it.
@@ -112,10 +119,6 @@ check that gave it.
 What is open or rests on less than a full check for release 2.2 is listed
 below.
 
-- The declaration of release 2.2: a release run of f2fc04b or later, after
-  R13 failed only release 2.2's rebuilt check on a stale view, and a CI
-  run of release 2.2's final commit on an idle machine (review finding
-  W8).
 - The port skew of release 2.1 at SS on `clk_core` (36.6 ps, limit 50 ps)
   stays, since its layout is the base. Its cause, the spare flops as sinks
   when the tree is built, is traced in the run record of release 2.2
@@ -491,12 +494,15 @@ configuration on it. For release 2.2 it makes the patched copy and runs
 the lock, design and bench checks of its configuration (the patched
 testbench and its 12 runs at 1 GHz). The steps run in five lanes side by
 side, and the grade's placement, release 2.1's and release 2.2's bench run
-side by side within the grade's lane. From a clean clone of 610592f with
-an empty HOME it passed all 24 steps in 16 minutes 2 seconds (run C7), on
-a machine that was running the release run R13 at the same time. The
-longest lane was release 1.0's function checks, 961 s, and release 2.2's
-bench took 302 s beside the grade's bench (257 s). No run of CI on an idle
-machine was made for the final commits.
+side by side within the grade's lane. From a clean clone of d44c7fd, the
+commit of release 2.2, with an empty HOME, on an otherwise idle machine, it
+passed all 24 steps in 17 minutes 59 seconds (run C8, 1,079 s). The longest
+lane was release 1.0's function checks, 1,078 s, and release 2.2's bench
+took 273 s beside the grade's bench (228 s). The run before it, C7 on
+610592f, took 962 s beside the release run R13; the function lane was 117 s
+slower in C8 on the same steps, and each sign-off run of R14 was slower
+than R13's too. The machine ran slower during R14 and C8 than during R13
+and C7, for a cause that was not traced.
 
 The table gives what CI runs for each release and what only `make signoff`
 runs.
