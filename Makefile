@@ -36,6 +36,9 @@ include flow/spare.mk
 # The metal-only fix on the spare base
 include flow/metal.mk
 
+# The grade with edge-asserted clears, laid out anew
+include flow/reset.mk
+
 # ================================================================
 # Stages
 # ================================================================
@@ -80,18 +83,19 @@ early: $(EARLY_INPUT)
 # follows on the same routed database: the ECO, its sign-off run and its
 # own checks. The 1 GHz grade and then its spare-cell base are laid out
 # beside release 1.0 on the other cores, since the base reads the
-# grade's synthesis, and the fix in metal of release 2.2 follows on the
-# base's routed database. The ECO and the hand-offs of the grade, the
-# base and the fix are built while release 1.0 is signed off. Sign-off
-# runs one configuration at a time, and the own checks of each
-# configuration run beside the next one's sign-off, release 2.2's beside
-# its own, each into its log under build/checks/signoff, printed when it
-# ends. Any failure fails the target.
+# grade's synthesis, and release 2.3 follows with its own synthesis on
+# the same cores. The ECO and the hand-offs of the grade, the base and
+# release 2.3 are built while release 1.0 is signed off. Sign-off runs
+# one configuration at a time, and the own checks of each configuration
+# run beside the next one's sign-off, release 2.3's beside its own, each
+# into its log under build/checks/signoff, printed when it ends. Any
+# failure fails the target. Release 2.2's fix in metal, which release
+# 2.3 replaces in the chip, is no longer built here.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS    = probe-bench reset-sim scan-sim slvt-share check-floorplan cell-breakdown $(HANDOFF_CHECKS)
 GRADE_CONFIG := signoff/$(TOP)_1ghz.toml
 SPARE_CONFIG := signoff/$(TOP)_1ghz_spare.toml
-METAL_CONFIG := signoff/$(TOP)_1ghz_metal.toml
+RST_CONFIG   := signoff/$(TOP)_1ghz_reset.toml
 SIGNOFF_LOGS := build/checks/signoff
 
 signoff:
@@ -99,15 +103,15 @@ signoff:
 	@status=0; \
 	{ $(MAKE) --no-print-directory grade-layout > $(SIGNOFF_LOGS)/grade_layout.log 2>&1 \
 	    && $(MAKE) --no-print-directory spare-layout > $(SIGNOFF_LOGS)/spare_layout.log 2>&1 \
-	    && $(MAKE) --no-print-directory metal-layout > $(SIGNOFF_LOGS)/metal_layout.log 2>&1; } & grade=$$!; \
+	    && $(MAKE) --no-print-directory rst-layout > $(SIGNOFF_LOGS)/rst_layout.log 2>&1; } & grade=$$!; \
 	$(MAKE) --no-print-directory layout || { echo "signoff: layout failed"; status=1; }; \
 	wait $$grade || { tail -n 20 $(SIGNOFF_LOGS)/grade_layout.log $(SIGNOFF_LOGS)/spare_layout.log \
-	    $(SIGNOFF_LOGS)/metal_layout.log; echo "signoff: grade-layout, spare-layout or metal-layout failed"; status=1; }; \
+	    $(SIGNOFF_LOGS)/rst_layout.log; echo "signoff: grade-layout, spare-layout or rst-layout failed"; status=1; }; \
 	[ $$status -eq 0 ] || exit 1; \
 	$(MAKE) --no-print-directory eco-layout > $(SIGNOFF_LOGS)/eco_layout.log 2>&1 & eco=$$!; \
 	{ $(MAKE) --no-print-directory grade-handoff > $(SIGNOFF_LOGS)/grade_handoff.log 2>&1 \
 	    && $(MAKE) --no-print-directory spare-handoff > $(SIGNOFF_LOGS)/spare_handoff.log 2>&1 \
-	    && $(MAKE) --no-print-directory metal-handoff > $(SIGNOFF_LOGS)/metal_handoff.log 2>&1; } & grade=$$!; \
+	    && $(MAKE) --no-print-directory rst-handoff > $(SIGNOFF_LOGS)/rst_handoff.log 2>&1; } & grade=$$!; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff failed"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	{ failed=0; for check in $(OWN_CHECKS); do \
@@ -119,7 +123,7 @@ signoff:
 	cat $(SIGNOFF_LOGS)/own_checks.log; \
 	$(MAKE) --no-print-directory eco-checks > $(SIGNOFF_LOGS)/eco_checks.log 2>&1 & eco=$$!; \
 	wait $$grade || { tail -n 20 $(SIGNOFF_LOGS)/grade_handoff.log $(SIGNOFF_LOGS)/spare_handoff.log \
-	    $(SIGNOFF_LOGS)/metal_handoff.log; echo "signoff: grade-handoff, spare-handoff or metal-handoff failed"; status=1; }; \
+	    $(SIGNOFF_LOGS)/rst_handoff.log; echo "signoff: grade-handoff, spare-handoff or rst-handoff failed"; status=1; }; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$eco || status=1; \
 	cat $(SIGNOFF_LOGS)/eco_checks.log; \
@@ -128,11 +132,11 @@ signoff:
 	wait $$grade || status=1; \
 	cat $(SIGNOFF_LOGS)/grade_checks.log; \
 	{ $(MAKE) --no-print-directory spare-checks > $(SIGNOFF_LOGS)/spare_checks.log 2>&1; spare=$$?; \
-	  $(MAKE) --no-print-directory metal-checks > $(SIGNOFF_LOGS)/metal_checks.log 2>&1 || spare=1; \
+	  $(MAKE) --no-print-directory rst-checks > $(SIGNOFF_LOGS)/rst_checks.log 2>&1 || spare=1; \
 	  exit $$spare; } & checks=$$!; \
-	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	wait $$checks || { echo "signoff: spare-checks or metal-checks failed"; status=1; }; \
-	cat $(SIGNOFF_LOGS)/spare_checks.log $(SIGNOFF_LOGS)/metal_checks.log; \
+	signoff run $(RST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || { echo "signoff: spare-checks or rst-checks failed"; status=1; }; \
+	cat $(SIGNOFF_LOGS)/spare_checks.log $(SIGNOFF_LOGS)/rst_checks.log; \
 	exit $$status
 
 # ================================================================
@@ -140,4 +144,5 @@ signoff:
 # ================================================================
 
 clean:
-	rm -rf build/synth build/equiv build/pnr build/kit build/signoff build/1ghz build/1ghz_spare build/1ghz_metal build/metal
+	rm -rf build/synth build/equiv build/pnr build/kit build/signoff build/1ghz build/1ghz_spare build/1ghz_metal build/metal \
+	    build/1ghz_reset build/reset
