@@ -8,3 +8,14 @@
 # the synchronizer pattern, so they stay plain flops off the chains.
 source flow/umtata_rpi_1ghz_spare/setup.tcl
 set block_dir [file dirname [info script]]
+
+# ------------------------------------------------------------------
+# Synchronizers
+# ------------------------------------------------------------------
+
+# The second stage of each edge-asserted copy drives a whole domain's
+# clears and is placed toward its loads, so its first stage goes with it.
+set synchronizer_pairs {
+  u_core_edge_reset.first_stage* u_core_edge_reset.second_stage*
+  u_axi_edge_reset.first_stage*  u_axi_edge_reset.second_stage*
+}
