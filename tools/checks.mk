@@ -59,3 +59,9 @@ slvt-share:
 	status=0; \
 	for netlist in $$inputs; do python3 scripts/slvt_share.py $$netlist || status=1; done; \
 	exit $$status
+
+# ================================================================
+# Timed netlist runs
+# ================================================================
+
+include tools/timing_sim.mk
