@@ -22,8 +22,9 @@ TIMING_SIM_SDF_OPTIONS := -compute_unused_arcs
 # would round the SDF values, so every module runs at 1 ps. Negative
 # limits act, and a violation makes its flop unknown through the
 # notifier. The SRAM model has no specify block and is timed at its
-# pins.
+# pins. Each run keeps to one thread, because more threads did not
+# shorten a run, and the runner starts several runs side by side.
 TIMING_SIM_OPTIONS     := --timescale-override 1ns/1ps -neg_tchk -tchk_xgen -sdf_macro fakeram_256x64 \
-                          --seed 1 --threads 4 --build-threads 4
+                          --seed 1 --threads 1 --build-threads 1
 TIMING_SIM_CMD         := $(SIM_CMD) $(TIMING_SIM_OPTIONS) -sdf @DELAY@:reset_timing_tb.dut=@SDF@ \
                           -tchk_report @REPORT@ --top reset_timing_tb -f
