@@ -36,8 +36,10 @@ include flow/spare.mk
 # The metal-only fix on the spare base
 include flow/metal.mk
 
-# The grade with edge-asserted clears, laid out anew
+# The grade with edge-asserted clears, laid out anew, and its timed
+# reset sweep
 include flow/reset.mk
+include flow/reset_timing.mk
 
 # ================================================================
 # Stages
