@@ -35,8 +35,7 @@ RST_SETTINGS   := $(GRADE_CLOCKS) FLOW_BLOCK=$(RST) FLOW_BASE_BLOCKS="$(SPARE) $
 # names below given on the command line, which the spare targets take
 # in place of release 2.1's. Only targets that do not rebuild the
 # grade's source are called this way.
-RST_AS_SPARE   := SPARE=$(RST) SPARE_DIR=$(RST_DIR) GRADE_DIR=$(RST_DIR) GRADE_DESIGN=$(RST_DESIGN) \
-                  GRADE_SRC=$(RST_SRC)
+RST_AS_SPARE   := SPARE=$(RST) SPARE_DIR=$(RST_DIR) GRADE_DIR=$(RST_DIR) GRADE_DESIGN=$(RST_DESIGN)
 
 RST_MAKE       := $(MAKE) --no-print-directory $(RST_AS_SPARE) $(RST_SETTINGS)
 RST_SPARE_MAKE := $(MAKE) --no-print-directory $(RST_AS_SPARE)
@@ -113,9 +112,9 @@ rst-abstract:
 # ==================================================================
 
 RST_NETLISTS   := $(RST_DIR)/synth/$(TOP).v $(RST_PNR)/final.v
-RST_CHECKS_LIST := rst-probe-bench rst-reset-sim rst-scan-sim rst-slvt-share rst-check-floorplan \
+RST_CHECKS_LIST := rst-probe-bench rst-bench-faults rst-reset-sim rst-scan-sim rst-slvt-share rst-check-floorplan \
                    rst-cell-breakdown rst-handoff-checks rst-abstract rst-insertion rst-report \
-                   rst-fault-checks rst-report-probe rst-margin
+                   rst-fault-checks rst-report-probe rst-margin rst-timing-sim
 
 .PHONY: rst-checks rst-probe-bench rst-reset-sim rst-slvt-share rst-check-placement rst-scan-sim rst-check-floorplan \
         rst-cell-breakdown rst-handoff-checks rst-insertion rst-report rst-fault-checks rst-report-probe rst-margin
@@ -147,6 +146,40 @@ rst-slvt-share:
 rst-check-placement rst-scan-sim rst-check-floorplan rst-cell-breakdown rst-handoff-checks rst-insertion rst-report \
 rst-fault-checks rst-report-probe rst-margin:
 	@$(RST_SPARE_MAKE) $(patsubst rst-%,spare-%,$@)
+
+# Each fault patch puts back a piece of release 2.2's reset behaviour in
+# a copy of the patched source, and the probe testbench, which runs every
+# run of the run list, must fail on the test of the new edges. The copies
+# live under the checks folder and are made afresh on every run.
+RST_BENCH_FAULTS := core_clear_async:reset_edges regfile_clear_async:reset_edges \
+                    counter_mask_async:reset_edges
+
+.PHONY: rst-bench-faults
+
+rst-bench-faults: rst-source
+	@status=0; \
+	for entry in $(RST_BENCH_FAULTS); do \
+	    fault=$${entry%%:*}; test=$${entry##*:}; copy=$(RST_CHECKS)/bench_faults/$$fault; \
+	    rm -rf $$copy; mkdir -p $$copy; \
+	    cp -r $(RST_SRC)/rtl $(RST_SRC)/tb $(RST_SRC)/models $(RST_SRC)/design.json $$copy/; \
+	    if ! patch -d $$copy -p4 --no-backup-if-mismatch -s < tests/faults/$$fault.patch; then \
+	        echo "rst-bench-faults: $$fault does not apply"; status=1; continue; \
+	    fi; \
+	    PROBE_BENCH_JOBS=$(PROBE_JOBS) bash $$copy/tb/run_probe_bench.sh $$copy/bench > $$copy/bench.log 2>&1; code=$$?; \
+	    said=$$(grep -h -m 1 "BENCH FAIL.*(test $$test," $$copy/bench/*.log 2>/dev/null | head -n 1); \
+	    if [ $$code -ne 0 ] && grep -q '^PROBE-BENCH FAIL' $$copy/bench.log && [ -n "$$said" ]; then \
+	        echo "rst-bench-faults: $$fault fails test $$test: $$said"; \
+	    else \
+	        echo "rst-bench-faults: $$fault does not fail test $$test (exit $$code)"; \
+	        tail -n 3 $$copy/bench.log; status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	    echo "rst-bench-faults: PASS, $(words $(RST_BENCH_FAULTS)) faults each fail their test"; \
+	else \
+	    echo "rst-bench-faults: FAIL"; \
+	fi; \
+	exit $$status
 
 # ==================================================================
 # Picture

@@ -60,7 +60,7 @@
       "+test=corners",
       "+test=stalls +also=stall_enable",
       "+test=resets",
-      "+test=minreset",
+      "+test=reset_edges +also=minreset",
       "+test=registers +also=revision",
       "+test=suspend",
       "+test=ordering"
