@@ -114,8 +114,9 @@ Code Status           Condition
 ==== ================ ===========================================================
 0    OK               all checks pass
 1    BAD_OPCODE       opcode is not 1, 2 or 3
-2    BAD_FIELD        a bit shown as 0 above is 1; quantity is 0; for an add,
-                      minimum size is 0 or greater than quantity
+2    BAD_FIELD        a bit shown as 0 above is 1; quantity is 0 in a retail
+                      order or add; for an add, minimum size is 0 or greater
+                      than quantity
 3    HALTED           retail order with CTRL.RETAIL_HALT set, add with
                       CTRL.ADD_HALT set, retail order or add on a symbol whose
                       HALT bit is set, or add of the suspended provider
@@ -179,7 +180,8 @@ that empties its list gives 0.
 
 A RETAIL_DONE word with a nonzero status has qty_a 0, qty_b equal to the order
 quantity and index 0, and no FILL word goes before it. A BAD_MESSAGE word
-copies provider, symbol and side from the gateway word, whatever the opcode.
+copies provider, symbol, side and ref from the gateway word, whatever the
+opcode.
 
 5. Indicator Word
 =================
@@ -236,9 +238,9 @@ that was still resting. An order that has been partly filled can be
 cancelled, and qty_a is then its remaining quantity. A cancel that follows the
 retail order that filled its order completely finds the slot free, or reused
 by another add, and is rejected with NOT_FOUND. A stale cancel names a reused
-slot with the wrong tag, so it removes nothing, unless the slot was reused 16
-times by the same provider on the same symbol-side (a chance below 1 in
-65,536 for two providers on one symbol-side that reuse slots at random).
+slot with the wrong tag, so it removes nothing, unless the slot has since been
+given a multiple of 16 times, by any provider, and now holds an order of the
+cancel's provider on its symbol-side.
 
 6.4 Sequence number
 -------------------
@@ -276,7 +278,10 @@ status.
 ----------
 
 Cycles are counted in ``clk_core`` from the edge on which the gateway word
-passes (cycle 0). The figures hold with ``tr_ready`` and ``md_ready`` high.
+passes (cycle 0). An output word at cycle n passes on the n-th ``clk_core``
+edge after the one on which the gateway word passes. The figures hold with
+``tr_ready`` and ``md_ready`` high, and the indicator figure with ``md_ready``
+high alone.
 
 ================================== =========================================
 Event                              Cycle
@@ -301,7 +306,9 @@ RETAIL_DONE word also leaves at cycle ``D + 6``.
 Each output link has a queue with a credit count. A message is taken on
 ``gw_`` only when its queues can hold the most that it may emit: ``D + 1``
 words on ``tr_`` for a retail order, one for any other message, and one
-indicator word. ``gw_ready`` stays low until then. Once a message is taken,
+indicator word, whatever the opcode. ``gw_ready`` stays low until then. It can
+rise on the ``clk_core`` edge after the one on which the word that makes the
+room passes. Once a message is taken,
 no backpressure on ``tr_`` or ``md_`` delays its sweep or changes its result,
 only the time when its words leave. No word is lost, repeated or reordered.
 
