@@ -16,7 +16,9 @@ the requirements, the specification with the change and the plan, by a
 reviewer with no part in the change, the 1 GHz speed grade of release 2.0
 once, against the requirements and the plan's section on the grade, and the
 spare-cell base of release 2.1 once, against the requirements, the plan with
-its section on the base and the project as released. Each finding below was
+its section on the base and the project as released. The metal-only fix of
+release 2.2 and the edge-asserted clears of release 2.3 were reviewed once
+each in the same way. Each finding below was
 shown by a concrete case. The table gives the
 case, its severity, the fix now in the specification, and the test or run that
 covers it. Runs are named as in the run table.
@@ -221,8 +223,10 @@ table.
        after a minimum-length reset, so two rows of the meeting table gave
        different outcomes for one add.
      - minor
-     - The window ends when ``rst_axi_n`` rises. The registers clear on the
-       first ``clk_axi`` edge of the reset, well within its minimum length.
+     - The window ends when ``rst_axi_n`` rises. The registers clear on one
+       ``clk_axi`` edge of the reset, the third after the fall of
+       ``rst_axi_n`` (the first, bit by bit, in releases 1.0 to 2.2), within
+       its minimum length.
      - bench run ``test=suspend`` (SUSPEND across an AXI4-Lite reset)
    * - C7
      - A retail order admitted by the old CTRL.ENABLE at the edge where an
@@ -537,10 +541,12 @@ final layout, and the mask comparison of the two GDS files.
        for 4,560, and tap ``clk_core_trunk_3_0`` is built flat, driving 20
        clock gates and 6 leaf buffers with 99.7 ps of slew. Port registers
        under it arrive 28 to 35 ps early, and those under tap 3_5 lag by 17
-       to 26 ps. No ``gw_`` path fails. The fix for a later layout is in
-       ``flow/lib/clock_tree.tcl``: take the spare flops' clock pins off
-       before the tree and hang each on an ungated leaf that clocks no port
-       register. Release 2.1 is not laid out again.
+       to 26 ps. No ``gw_`` path fails. The fix for a later layout, tried in
+       stage 3_1 runs only and not taken into ``flow/lib/clock_tree.tcl``,
+       is to take the spare flops' clock pins off before the tree and hang
+       each on an ungated leaf that clocks no port register. Release 2.1 is
+       not laid out again. Release 2.3, laid out anew without that fix, has
+       16.8 ps of port skew at SS.
      - The run record of release 2.2 (W7)
    * - W8
      - No CI run of release 2.1's final commit was made on an idle machine.
@@ -550,3 +556,83 @@ final layout, and the mask comparison of the two GDS files.
      - CI run C8 of release 2.2's commit d44c7fd on an otherwise idle
        machine: 24 of 24 steps in 17 min 59 s, given in the README (run
        record of release 2.2, section 11)
+
+7. Release 2.3 Findings
+=======================
+
+The edge-asserted clears of release 2.3 were reviewed against the
+requirements, the plan with its section on release 2.3, the Interface
+Specification as changed and the RTL patch, with cases worked edge by edge
+and checked in small RTL simulations. Not checked: static timing of the new
+clear trees, the scan shift and four-state simulations, failure rates of
+the synchronizers, the late case at a reset's rise, and gate-level
+behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - A CLEAR write whose handshakes the mask hides on the first
+       ``clk_axi`` edge after ``rst_axi_n`` falls is taken inside, commits
+       on the second edge and clears the counters, one edge before the
+       register clear. The specification said that an AXI4-Lite reset does
+       not clear the counters or change FULL_SEEN.
+     - moderate
+     - No design change. Delaying the clear request would break the counter
+       clear row of the meeting table. The Interface Specification, sections
+       7.2 and 9, states which writes commit around the fall and that such a
+       CLEAR clears the counters and FULL_SEEN.
+     - Testbench run ``test=reset_edges`` (CLEAR writes whose last handshake
+       falls before the fall and on the first and second ``clk_axi`` edges
+       after it)
+   * - L2
+     - The timed sweep let ``rst_axi_n`` fall from 1.5 ns before to 0.5 ns
+       after the message's edge E. Release 2.3's registers clear on the third
+       ``clk_axi`` edge after the fall, after the message has taken SUSPEND,
+       so the sweep could not fail on release 2.3.
+     - moderate
+     - The sweep reaches falls up to 7.5 ns before E, takes a word that is not
+       taken on E as allowed, and fails unless the engine's copy of SUSPEND
+       takes both whole values (0x103 and 0) among the offsets.
+     - ``make rst-timing-sim`` (release 2.3, must pass) and ``make
+       metal-timing-sim`` (release 2.2, must fail)
+   * - L3
+     - The first draft gave the last message taken after an AXI4-Lite reset
+       with ENABLE at 0 as 22 ``clk_core`` cycles after the fall, a loose bound
+       that a testbench cannot use. The last take is on the eighth edge.
+     - minor
+     - The Interface Specification, section 9, gives the ninth ``clk_core``
+       edge after the fall as the first on which no message is taken.
+     - Testbench runs ``test=resets`` and ``test=reset_edges``
+   * - L4
+     - With the clear on the fourth edge, an add in flight and an add on
+       ``gw_`` at the fall, taken inside, can both write their records, so
+       two tags advance, against the one that the first draft allowed.
+     - minor
+     - The Interface Specification, section 9, allows up to two slots.
+     - The testbench model's tag rule after a core reset
+   * - L5
+     - In the first layout of release 2.3 the two stages of
+       ``u_core_edge_reset`` stood about 180 um apart, with three cells and
+       two clock leaves between them, which took settling time from the first
+       stage.
+     - minor
+     - Global placement moves the first stage of each listed synchronizer
+       beside its second (``synchronizer_pairs`` in release 2.3's settings).
+     - The final layout of release 2.3 (run record, stage E2): 0.5 um and
+       one clock leaf for the core pair
+   * - L6
+     - The plan said every clock gate is enabled while its domain is in
+       reset; the gates now open from the clear edge. ID still reads
+       revision 3, so software cannot tell releases 2.2 and 2.3 apart by it.
+     - minor
+     - The plan's wording follows the clear. No ID change, since the change
+       adds no register function. The Interface Specification, section 7,
+       states that release 2.3 keeps revision 3.
+     - The plan, section 2; the Interface Specification, section 7

@@ -63,7 +63,8 @@ rst_axi_n   4 ``clk_axi`` cycles              AXI4-Lite
 =========== ================================= =========================
 
 What a reset of one domain alone does is given in section 9 of the Interface
-Specification.
+Specification. Release 2.3 clears its registers on a clock edge, which
+moves the edges given in section 13.
 
 An AXI4-Lite reset returns CTRL, HALT0 to HALT3 and SUSPEND to 0, so it lifts
 a provider suspension at once, and messages taken while ``rst_axi_n`` is low
@@ -464,3 +465,74 @@ for release 2.1 (section 11.3). Power on the workload is 54.1 mW at TT and
 the static drop 1.80% on VDD and 1.64% on VSS (estimates, run N4), as for
 release 2.1. The scan ports, chains and shift timing are release 2.1's,
 with chains 6 and 7 one and two flops longer.
+
+13. Release 2.3
+===============
+
+Release 2.3 is release 2.2's function with the synchronous clears of both
+clock domains taken from a copy of each reset that asserts on a clock edge,
+laid out anew with release 2.1's settings and a spare-cell base of its own.
+It takes release 2.2's place in the chip. Clocks, port budgets, outline,
+pins, pin order, pin layers, reserved tracks and supply pins are release
+2.1's. The LEF abstract, ``views/umtata_rpi_1ghz_reset/umtata_rpi.lef``, is
+equal to release 1.0's, with no implant layer added, and the timing models,
+``views/umtata_rpi_1ghz_reset/umtata_rpi.*.lib``, replace release 2.2's.
+
+13.1 Resets
+-----------
+
+The minimum reset lengths of section 3 stand, and the resets may still be
+asserted and released in any order. The edges that the chip sees move as
+below (Interface Specification, sections 7.3 and 9), counted from the change
+at the port.
+
+=================================== ======================= =======================
+Event                               Releases 1.0 to 2.2     Release 2.3
+=================================== ======================= =======================
+core registers clear                from the first edge     on the third edge
+                                    after the fall, bit by  after the fall, all at
+                                    bit                     once
+``gw_ready`` can first rise         third ``clk_core`` edge fifth ``clk_core`` edge
+                                    after the rise          after the rise
+AXI4-Lite readies can first rise    third ``clk_axi`` edge  fifth ``clk_axi`` edge
+                                    after the rise          after the rise
+counter reads return 0              from the fall           from the fourth
+                                                            ``clk_core`` edge after
+                                                            the fall
+no message with ENABLE cleared by   16 ``clk_core`` cycles  ninth ``clk_core`` edge
+an AXI4-Lite reset                  after the fall          after the fall
+=================================== ======================= =======================
+
+A word on ``gw_`` as ``rst_core_n`` falls may start inside the block and be
+dropped, and an AXI4-Lite write whose last handshake is hidden by the mask on
+the first ``clk_axi`` edge after ``rst_axi_n`` falls can still take effect,
+a CLEAR among them. Software that must not lose the counters stops AXI4-Lite
+traffic before it asserts ``rst_axi_n``. ID still reads revision 3, so
+driver software cannot tell releases 2.2 and 2.3 apart by it.
+
+13.2 Clocks, Power and Scan
+---------------------------
+
+The mean insertion at the port registers is given below against release
+1.0's (``make rst-insertion``, on the layout of run E2).
+
+======== ========= =========== =========== ========
+Corner   Clock     Release 1.0 Release 2.3 Change
+======== ========= =========== =========== ========
+SS       clk_core  386.0 ps    378.3 ps    -7.7 ps
+SS       clk_axi   376.7 ps    378.5 ps    +1.8 ps
+TT       clk_core  270.8 ps    267.3 ps    -3.5 ps
+TT       clk_axi   267.3 ps    269.0 ps    +1.7 ps
+FF       clk_core  205.0 ps    203.9 ps    -1.1 ps
+FF       clk_axi   203.4 ps    205.1 ps    +1.7 ps
+======== ========= =========== =========== ========
+
+Power on the sign-off workload is 54.1 mW at TT and the static drop 1.80% on
+VDD and 1.64% on VSS, with 1.5 mW taken for each SRAM (estimates). The
+eight chains hold 1,452 to 1,453 flops, 11,617 scan flops in all, stitched
+anew, with one lockup latch where chain 7 passes to the ``clk_axi`` tree.
+The ten reset synchronizer flops, four of them new, are in no chain. The
+spare base has 72 clusters and 1,224 cells, listed with their reach in
+``views/umtata_rpi_1ghz_reset/umtata_rpi.spares.rpt``, and a fix in metal
+starts from release 2.3's layout as section 11.2 gives for release 2.1.
+

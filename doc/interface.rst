@@ -358,8 +358,8 @@ bits wide. The register map is given below.
 Address Name            Type  Content
 ======= =============== ===== ==================================================
 0x000   ID              RO    0x5250_0000 + (D x 256) + 3 (revision 3, added in
-                              release 2.2; releases 1.1 to 2.1 give revision 2,
-                              release 1.0 revision 1)
+                              release 2.2 and kept by release 2.3; releases 1.1
+                              to 2.1 give revision 2, release 1.0 revision 1)
 0x004   CTRL            RW    [0] ENABLE, [1] RETAIL_HALT, [2] ADD_HALT
 0x008   CLEAR           WO    write 1 to bit 0: all counters to 0; reads 0
 0x00C   STATUS          RO    [9:0] resting orders, 0 to 512; [16] FULL_SEEN
@@ -423,7 +423,8 @@ edge that ends cycle 4 of the add), and it stays set until a write of 1 to
 CLEAR bit 0 clears it together with the counters. A clear that keeps the add
 in REJECT_COUNT also leaves FULL_SEEN set, and a clear that drops the add from
 REJECT_COUNT also clears FULL_SEEN. Other rejected messages do not set it. It
-is 0 after a core reset, and an AXI4-Lite reset does not change it.
+is 0 after a core reset, and an AXI4-Lite reset changes it only through a
+CLEAR write that meets the fall of ``rst_axi_n`` (section 9).
 
 7.3 STALL_COUNT and ENABLE
 --------------------------
@@ -438,6 +439,11 @@ old one. A cycle in which ``gw_ready`` is low for any other reason (the engine
 is busy or an output queue lacks room) while ENABLE is 1 is still
 counted, as in earlier releases. In releases 1.0 to 2.1, STALL_COUNT also counts
 the cycles with ENABLE at 0.
+
+Cycles that end on or before the fourth ``clk_core`` edge after ``rst_core_n``
+rises are not counted (the second in releases 1.0 to 2.2). The next cycle, in
+which ``gw_ready`` is still low, counts as a stall when ``gw_valid`` and ENABLE
+are 1.
 
 8. Meeting Requests
 ===================
@@ -474,11 +480,14 @@ gateway message                                 the ``clk_core`` cycle that begi
 writes of two of CTRL, HALTn and SUSPEND and a  messages see the writes in the order of their write
 gateway message                                 handshakes, so a message that sees the later write
                                                 also sees the earlier one
-AXI4-Lite reset and a gateway message           a message taken before ``rst_axi_n`` rises may see
-                                                each of CTRL, HALTn and SUSPEND at its old value or
-                                                at 0, register by register, and runs to its end
-                                                with the values that it saw; one taken after the
-                                                rise sees 0 in each until it is written
+AXI4-Lite reset and a gateway message           a message taken before ``rst_axi_n`` rises sees
+                                                each of CTRL, HALTn and SUSPEND whole, at its old
+                                                value, at the value of a write that meets the fall
+                                                (section 9) or at 0, and runs to its end with the
+                                                values that it saw; the three clear on one
+                                                ``clk_axi`` edge; one taken after the rise sees 0
+                                                in each until it is written (releases 1.0 to 2.2:
+                                                old value or 0 bit by bit)
 CTRL.ENABLE cleared while a message waits       ``gw_ready`` is low from 6 ``clk_core`` cycles after
                                                 the write response handshake; a message taken
                                                 before then runs to its end
@@ -495,10 +504,15 @@ CTRL.ENABLE write and a stalled gateway word    each stalled cycle counts in STA
 9. Resets
 =========
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. The table gives each reset's minimum length,
-which covers the synchronizer, the latch cycle of every clock gate and the
-synchronous clear of every register behind it.
+Each reset is asserted asynchronously at its port. In its domain it masks the
+port handshakes at once, through a two-stage synchronizer that clears without
+a clock and is released on the second edge after the port rises. The
+synchronous clear of every register takes the output of that synchronizer
+through a second two-stage synchronizer, which changes only on a clock edge, so
+every register of the domain clears on one edge and is released on one edge.
+The table gives each reset's minimum length, which covers both synchronizers,
+the latch cycle of every clock gate and the synchronous clear of every register
+behind it.
 
 =========== ================================= =======================================
 Reset       Minimum low time                  Domain
@@ -507,21 +521,74 @@ rst_core_n  4 ``clk_core`` cycles             book, engine, queues, counters, li
 rst_axi_n   4 ``clk_axi`` cycles              AXI4-Lite channels and register file
 =========== ================================= =======================================
 
-While ``rst_core_n`` is low and for two ``clk_core`` edges after it rises,
-``gw_ready``, ``tr_valid`` and ``md_valid`` are 0. A core reset alone empties
-the book (every slot free, every list empty, last slot given 511), drops every
-queued output word, clears the counters and the sequence number, and keeps the
-pool SRAM contents (and so the tags). A core reset during an add may leave the
-tag of that add's slot advanced or not. The AXI4-Lite registers keep their
-values. A counter read during a core reset returns 0.
+Edges are counted from the change at the port, the first edge after it being
+the first. Each count below can be one more where the port changes within a
+synchronizer's setup and hold window.
 
-While ``rst_axi_n`` is low and for two ``clk_axi`` edges after it rises,
-``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
-``axi_rvalid`` are 0. An AXI4-Lite reset alone ends any transfer in flight
-without a response, returns CTRL, HALT0 to HALT3 and SUSPEND to 0, and does not
-clear the counters. The book and its messages in flight are not touched, but
-with CTRL.ENABLE at 0 the gateway takes no new message from 16 ``clk_core``
-cycles after ``rst_axi_n`` falls.
+A core reset alone empties the book (every slot free, every list empty, last
+slot given 511), drops every queued output word, clears the counters and the
+sequence number, and keeps the pool SRAM contents (and so the tags). The
+AXI4-Lite registers keep their values. The table below gives the edges of a
+core reset.
 
-Either link of a domain is usable on the first cycle in which its ready may be
-high. Both resets may be asserted together in any order.
+========================================== =======================================
+Event                                      ``clk_core`` edge
+========================================== =======================================
+``gw_ready``, ``tr_valid``, ``md_valid``   0 from the fall of ``rst_core_n``
+go to 0
+every core register clears                 third after the fall
+every core register is released            fifth after the rise
+``gw_ready`` can first rise                fifth after the rise; a waiting word
+                                           passes on the sixth
+========================================== =======================================
+
+Up to the clear the core runs on. A message in flight continues and its output
+words are dropped, since the valids are masked. A word on ``gw_`` as
+``rst_core_n`` falls, which the gateway sees as not taken, may also start and
+is then dropped. A core reset may leave the tags of up to two slots advanced,
+that of an add in flight and, where the clear comes on the fourth edge, that
+of an add on ``gw_`` as the reset falls.
+
+A counter read whose address handshake is on the second ``clk_core`` edge after
+``rst_core_n`` falls or earlier returns the count at that handshake, and one on
+the third edge returns that count or 0. One whose address handshake is on the
+fourth edge after the fall or later, up to the fourth ``clk_core`` edge after
+``rst_core_n`` rises, returns 0. A STATUS read returns RESTING and FULL_SEEN
+whole, as they were before the clear or after it.
+
+An AXI4-Lite reset alone ends any transfer in flight without a response,
+returns CTRL, HALT0 to HALT3 and SUSPEND to 0, and does not clear the counters.
+The book and its messages in flight are not touched, but with CTRL.ENABLE at 0
+the gateway takes no new message from the ninth ``clk_core`` edge after
+``rst_axi_n`` falls. The table below gives the edges of an AXI4-Lite reset.
+
+========================================== =======================================
+Event                                      ``clk_axi`` edge
+========================================== =======================================
+``axi_awready``, ``axi_wready``,           0 from the fall of ``rst_axi_n``
+``axi_arready``, ``axi_bvalid``,
+``axi_rvalid`` go to 0
+CTRL, HALT0 to HALT3, SUSPEND and the      third after the fall
+channels clear
+the register file is released              fifth after the rise
+``axi_awready``, ``axi_wready``,           fifth after the rise
+``axi_arready`` can first rise
+========================================== =======================================
+
+A write whose last handshake comes on the first ``clk_axi`` edge after the
+fall, which the mask hides from the master, can still commit on the second
+edge, and one whose handshakes passed before the fall commits on the first. A
+register can then hold that write's value until the clear, and is seen whole,
+at its old value, at that value or at 0. A CLEAR write that commits in the
+same way clears the counters and FULL_SEEN, which the reset does not restore.
+Where the clear comes on the fourth edge, each of these edges is one later.
+
+Both resets may be asserted together in any order.
+
+In releases 1.0 to 2.2 the registers of a domain clear from the first edge
+after the fall, bit by bit as the reset reaches them, and are released on the
+third edge after the rise. ``gw_ready`` and the AXI4-Lite readies can then
+first rise on the third edge after the rise, and a counter read returns 0 from
+the fall to the second ``clk_core`` edge after the rise. With CTRL.ENABLE at 0
+the gateway takes no new message from 16 ``clk_core`` cycles after
+``rst_axi_n`` falls.

@@ -51,9 +51,11 @@ an edge detector on a ``clk_axi`` register.
 Each domain has its own active-low reset. A reset is asserted asynchronously
 and released through a two-stage synchronizer, and every other register resets
 synchronously, since no ASAP7 scan flop has an asynchronous reset. Every clock
-gate is enabled while its domain is in reset. The minimum reset lengths, four
+gate is enabled while its domain's synchronous clear is held. The minimum reset lengths, four
 cycles of the domain's clock, cover the synchronizer, the gate's latch cycle
-and the synchronous clear.
+and the synchronous clear. In release 2.3 the synchronous clears take the
+synchronizer's output through a second synchronizer of plain flops, so that
+they assert on a clock edge (section 18).
 
 The modes are ``func`` and ``shift``. In shift, ``scan_en`` is 1 and both clock
 ports carry ``clk_scan``.
@@ -195,8 +197,9 @@ either bank. The stale tail can come from a previous link that was never
 written, and a four-state simulation then shows it unknown and reads neither
 bank.
 
-No SRAM is enabled in any other cycle, between messages, or from the first
-``clk_core`` edge of a core reset until the next message.
+No SRAM is enabled in any other cycle, between messages, or from the edge on
+which a core reset clears the engine until the next message. That edge is
+given in the Interface Specification, section 9.
 
 5. Sizing
 =========
@@ -549,8 +552,8 @@ tap and decap cells count as free space, since they have no signal pins.
 ========
 
 Full scan uses eight chains balanced within one flop, stitched by location
-after global placement. Every flop but the six reset synchronizer flops is
-swapped for its SDFH twin after the floorplan. SDFH has only an inverted
+after global placement. Every flop but the reset synchronizer flops (six, and
+ten in release 2.3) is swapped for its SDFH twin after the floorplan. SDFH has only an inverted
 output, so each chain inverts. Chain 7 passes from the ``clk_core`` tree to
 the ``clk_axi`` tree once, through one lockup latch. No chain ends on a
 synchronizer. The 336 clock gates have their test enable on ``scan_en``, and
@@ -955,3 +958,74 @@ functional cells and still fail an unlisted spare with a live pin (J4).
 The spare report lists the spares used and those left, with the reach of
 those left, and names the registers left out of 15 um of a spare flop on
 their clock; the 15 um bar was release 2.1's and is not a bar here (J5).
+
+18. Release 2.3: Edge-Asserted Clears
+=====================================
+
+Release 2.3 is release 2.2 with the synchronous clears of both domains taken
+from a copy of each reset that asserts on a clock edge, laid out anew with
+release 2.1's settings and spare-cell base. It takes release 2.2's place in
+the chip, with release 1.0's outline, pins and pin order. Its sign-off
+configuration is ``umtata_rpi_1ghz_reset``, with the grade's limits, and its
+clocks, modes, port prefixes and spare names are release 2.1's.
+
+18.1 Clears
+-----------
+
+A reset synchronizer that clears without a clock releases on a clock edge
+but asserts at any time in the period. Used as a synchronous clear, its
+output reaches the D inputs of the register bits through a buffer tree with
+a different delay to each, so a fall close to an edge clears some bits of a
+register on that edge and the rest on the next, or leaves a bit metastable.
+In release 2.3 each domain keeps its synchronizers for the port masks alone,
+and a second two-stage synchronizer of plain flops (``reset_edge_sync``)
+takes their output to every synchronous clear.
+
+=============================== ============== =================================
+Signal                          Clock          Used by
+=============================== ============== =================================
+``port_rst_n``                  ``clk_core``   ``gw_ready``, ``tr_valid``,
+                                               ``md_valid`` masks
+``core_rst_n``                  ``clk_core``   input of ``u_core_edge_reset``
+``core_clear_n``                ``clk_core``   every core clear, clock gate
+                                               enables in reset, the counter
+                                               read mask
+``axi_rst_n``                   ``clk_axi``    AXI4-Lite handshake masks, input
+                                               of ``u_axi_edge_reset``
+``axi_clear_n``                 ``clk_axi``    every AXI4-Lite clear
+=============================== ============== =================================
+
+Inside the block the gateway handshake takes ``gw_ready``'s register before
+its mask, the output queues return a credit when their register is taken,
+and the stall event reads the register too, so that no mask, which falls
+without a clock, reaches a D input. The counter read mask is a ``clk_core``
+register, which the ``clk_axi`` read data samples on a timed path. The
+clears now assert two edges later and release two edges later than in
+release 2.2, which keeps their length, and the edges that move are given in
+the Interface Specification, sections 7.3, 8 and 9. The four flops of the
+new synchronizers match the synchronizer pattern of the flow, so they stay
+plain flops outside the scan chains like the six of ``reset_sync``.
+
+18.2 Layout
+-----------
+
+Every register's clear, the handshakes of the ingress and the output
+queues, and four new flops beside the synchronizers change, so the change
+is not made in metal on release 2.2. Release 2.3 synthesizes its own RTL
+(release 2.2's patches and ``eco/reset/``) at the grade's periods and is
+laid out with release 2.1's block settings, spare clusters included, so
+that a later fix can again be made in metal. Its frozen check keeps release
+1.0's pins, pin order and outline, and its abstract equals release 1.0's
+but for SLVT implant layers.
+
+18.3 Test
+---------
+
+A zero-delay simulation cannot show a split clear. A timed simulation of
+the routed netlist, with the delays written from the layout at the slow
+corner and every timing check on but those of the synchronizers' first
+stages, lets ``rst_axi_n`` fall at offsets a few picoseconds apart across a
+``clk_axi`` edge on which a retail order or an add of the suspended case of
+the Interface Specification, section 8, is taken, and checks that the
+message uses SUSPEND whole. The testbench and run list have a patch of
+their own for the new edges.
