@@ -633,3 +633,44 @@ macros. A dash marks a figure that the stage does not give.
      - --
      - --
      - release 2.2 metal-only fix, section 11
+   * - E1
+     - release 2.3, first layout of its own synthesis with release 2.1's
+       settings to the final stage; sign-off without the testbench checks:
+       21 passed, the core synchronizer's stages 180 um apart
+     - +0.056
+     - 0.000
+     - +0.009
+     - 0
+     - 0
+     - 8,553
+     - release 2.3 edge-asserted clears, section 3
+   * - E2
+     - release 2.3 with each new synchronizer's first stage placed beside
+       its second; sign-off: 31 passed, record failed on the missing row
+     - +0.043
+     - 0.000
+     - +0.008
+     - 0
+     - 0
+     - 8,497
+     - release 2.3 edge-asserted clears, section 3
+   * - E3
+     - ``signoff run signoff/umtata_rpi_1ghz_reset.toml --record`` on E2:
+       SIGNOFF PASS (31), every own check of release 2.3 passed
+     - +0.043
+     - 0.000
+     - +0.008
+     - 0
+     - 0
+     - 8,497
+     - release 2.3 edge-asserted clears, section 6
+   * - C9
+     - CI, ``.ci/run`` in a clean clone of ef61d5e beside E3: 29 passed in
+       11 min 20 s, release 2.3's bench 224 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release 2.3 edge-asserted clears, section 6

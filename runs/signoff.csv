@@ -60,6 +60,27 @@ umtata_rpi_1ghz_metal,setup_slack_ns,0.048354
 umtata_rpi_1ghz_metal,synth_cells,47292
 umtata_rpi_1ghz_metal,timed_endpoints,48856
 umtata_rpi_1ghz_metal,wire_length_um,395540
+umtata_rpi_1ghz_reset,bench_add_interval_cycles,4
+umtata_rpi_1ghz_reset,bench_cycles,43075
+umtata_rpi_1ghz_reset,bench_retail_interval_cycles,20
+umtata_rpi_1ghz_reset,bench_retail_latency_max_cycles,14
+umtata_rpi_1ghz_reset,bench_retail_latency_min_cycles,14
+umtata_rpi_1ghz_reset,bench_suspend_add_interval_cycles,4
+umtata_rpi_1ghz_reset,bench_suspend_retail_interval_cycles,20
+umtata_rpi_1ghz_reset,cell_area_um2,8497.15
+umtata_rpi_1ghz_reset,core_area_um2,26538.9
+umtata_rpi_1ghz_reset,die_area_um2,27824.9
+umtata_rpi_1ghz_reset,excepted_endpoints,24
+umtata_rpi_1ghz_reset,exceptions,6
+umtata_rpi_1ghz_reset,hold_slack_ns,0.007976
+umtata_rpi_1ghz_reset,max_delays_ns,2.111
+umtata_rpi_1ghz_reset,period_ns,1
+umtata_rpi_1ghz_reset,power_mw,54.07
+umtata_rpi_1ghz_reset,retail_latency_spread_cycles,0
+umtata_rpi_1ghz_reset,setup_slack_ns,0.042884
+umtata_rpi_1ghz_reset,synth_cells,46891
+umtata_rpi_1ghz_reset,timed_endpoints,48864
+umtata_rpi_1ghz_reset,wire_length_um,391865
 umtata_rpi_1ghz_spare,bench_add_interval_cycles,4
 umtata_rpi_1ghz_spare,bench_cycles,43035
 umtata_rpi_1ghz_spare,bench_retail_interval_cycles,20

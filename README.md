@@ -8,32 +8,142 @@ execution size, with a fixed latency of 14 cycles. Since release 1.1 the
 exchange can suspend one liquidity provider at a time: the provider's adds
 are rejected and retail orders skip its resting orders, which stay in the
 book. It is one flat block, `umtata_rpi`, in ASAP7, with ten 256x64 SRAM
-macros, in five releases. Release 1.0 closes at 900 MHz, release 1.1 is
+macros, in six releases. Release 1.0 closes at 900 MHz, release 1.1 is
 the suspension ECO on release 1.0's routed layout, release 2.0 is release
 1.1's function at 1 GHz, laid out anew from synthesis, release 2.1 is
-release 2.0 laid out again with a base of spare cells, and release 2.2 is a
-fix made in metal alone on release 2.1's routed layout: STALL_COUNT gated
-by ENABLE, a FULL_SEEN flag in STATUS and ID revision 3. Releases 2.0, 2.1
-and 2.2 each take the place of the one before in the chip, and release 2.2
-reuses every base-layer mask of release 2.1 and its masks from V5 to M9.
-Release 2.2 has release 2.1's 55,805 placed standard cells (59,700 with
-taps and end caps), 20 of its 1,224 spare cells now in use.
+release 2.0 laid out again with a base of spare cells, release 2.2 is a
+fix made in metal alone on release 2.1's routed layout (STALL_COUNT gated
+by ENABLE, a FULL_SEEN flag in STATUS and ID revision 3), and release 2.3
+is release 2.2's function with the synchronous clears of both clock
+domains taken from a copy of each reset that asserts on a clock edge,
+laid out anew with release 2.1's settings and spare base. Releases 2.0 to
+2.3 each take the place of the one before in the chip. Release 2.3 has
+46,901 synthesized cells and 55,372 placed standard cells (59,212 with
+taps), 1,224 of them spare cells.
 
-![Routed layout of release 2.2](doc/images/layout_1ghz_metal.png)
+![Routed layout of release 2.3](doc/images/layout_1ghz_reset.png)
 
-The picture is the routed block of release 2.2 from run N3 (Run Record:
-Release 2.2, Metal-Only Fix), drawn by `scripts/layout_picture.tcl` and
-scaled down by `make metal-doc-picture`. Wires and fill cells are hidden,
+The picture is the routed block of release 2.3 from run E2 (Run Record:
+Release 2.3, Edge-Asserted Clears), drawn by `scripts/layout_picture.tcl`
+and scaled down by `make rst-doc-picture`. Wires and fill cells are hidden,
 the ten macros are outlined in yellow with their names from the plan's
 macro table (L0 to L7 for the level tables, P0 and P1 for the pool banks),
-the three placement regions of the floorplan in blue, the spare clusters
-in magenta, and the eight clusters whose spares the fix uses in green, one
-in the band beside the engine's registers and seven in the AXI block's
-region. The pool's flop arrays fill the west region, the walk logic and
-fill decisions stand in the band between the macro rows, the output queues
-fill the east region and the AXI4-Lite block the north one (Umtata-RPI
-Block Plan, section 6). Releases 2.0 to 2.2 keep release 1.0's outline,
-macro rows and pins.
+the three placement regions of the floorplan in blue and the spare
+clusters in magenta. The pool's flop arrays fill the west region, the walk
+logic and fill decisions stand in the band between the macro rows, the
+output queues fill the east region and the AXI4-Lite block the north one
+(Umtata-RPI Block Plan, section 6). Releases 2.0 to 2.3 keep release 1.0's
+outline, macro rows and pins.
+
+## Release 2.3
+
+Release 2.3 repairs how releases 1.0 to 2.2 entered a reset (Umtata-RPI
+Block Plan, section 18; Interface Specification, sections 7.3, 8 and 9).
+Each reset's two-stage synchronizer clears without a clock, and its output
+was also the synchronous clear of every register, so a reset that fell
+close to a clock edge cleared some bits of a register on that edge and the
+rest on the next, or left a bit metastable: a gateway message could use a
+SUSPEND value that was never written, and a counter read could return a
+mix of the old value and 0. In release 2.3 the synchronizers only mask the
+port handshakes, and a second two-stage synchronizer of plain flops in
+each domain (`reset_edge_sync`) drives every synchronous clear, so all
+registers of a domain clear on one clock edge, the third after the fall.
+The readies now first rise on the fifth edge after a reset rises, where
+they rose on the third, and the minimum reset lengths are unchanged. The
+RTL change is a patch over release 2.2's, in `eco/reset/`, with its own
+design description. The testbench, model and run list have a patch of
+their own with a test of the new edges, `reset_edges`, which each of three
+fault patches fails (`make rst-bench-faults`), and a timed simulation of
+the routed netlist (`make rst-timing-sim`) lets `rst_axi_n` fall at 5 ps
+steps around a gateway message taken with SUSPEND at 0x103. On release
+2.2's layout (`make metal-timing-sim`) 250 of its 3,202 offsets fail at SS
+and 86 at FF, on timing violations of the SUSPEND, CTRL and channel
+registers and split copies of SUSPEND. On release 2.3's no offset fails,
+and the engine takes SUSPEND as 0x103 or 0, both seen.
+
+Release 2.3 is synthesized from its own RTL at the grade's periods and
+laid out anew with release 2.1's settings and a spare-cell base of its own
+(72 clusters, 1,224 cells), in `build/1ghz_reset/`, with the settings of
+`flow/umtata_rpi_1ghz_reset/`. Global placement moves the first stage of
+each new synchronizer beside its second. The configuration
+`signoff/umtata_rpi_1ghz_reset.toml` includes the grade's limits
+unchanged, runs the patched testbench and run list at the grade's periods,
+proves the final netlist against its own synthesis and the patched RTL,
+keeps release 1.0's pins, pin order and outline in its frozen table, and
+plants the two probe testbench faults. It takes release 2.2's place in the
+chip, with release 1.0's abstract.
+
+The record run E3 (`signoff run signoff/umtata_rpi_1ghz_reset.toml
+--record` on the layout of run E2) gave SIGNOFF PASS with 31 checks passed,
+and recorded release 2.3 alone: the rows of releases 1.0 to 2.2 in
+`runs/signoff.csv` were not recorded again. Every own check of release
+2.3 passed on that layout (`make rst-checks`, 15 checks: the probe
+testbench, the fault patches, the four-state reset and scan shift
+simulations, SLVT share, floorplan check, cell breakdown, hand-off checks,
+abstract, insertion, spare report and its probe, the checks seen failing on
+a spare flop with a functional D, unit margin and the timed sweep). The release run of `make signoff` in a clean clone, which
+declares release 2.3, follows on this commit.
+
+Release 2.2's fix in metal, which release 2.3 replaces in the chip, is no
+longer built by `make signoff` or CI. Its scripts, patches and
+configuration stay in the tree (`flow/metal.mk`, `flow/metal_checks.mk`,
+`flow/metal_report.mk`, `flow/mask_compare.mk`, `flow/lib/metal_*`,
+`flow/umtata_rpi_1ghz_metal/`, `signoff/umtata_rpi_1ghz_metal.toml`), and
+they run at commit a7fa071, the declaration of release 2.2 (release commit
+d44c7fd, release run R14). Release 2.2's RTL and testbench patches in
+`eco/metal/` are part of release 2.3's source.
+
+The table gives each target against the figure of E3, with the run or
+check that gave it.
+
+| Target | Required | Release 2.3 | From |
+|---|---|---|---|
+| Clock | 1,000 MHz at SS, 0.63 V, 100 C with OCV | setup +43 ps (SS), hold +8 ps (FF) | E3 `slack` |
+| Port budgets | gw 500, tr 445, md 555, axi 1,100 ps | held by sign-off | E3 `sdc`, `slack` |
+| Retail throughput | one order every 20 cycles (20 ns) | 20 cycles, also with a provider suspended | E3 `bench` |
+| Add and cancel throughput | one every 4 cycles | 4 cycles | E3 `bench` |
+| Retail latency | equal for every order, at most 14 | 14 in every run, spread 0 | E3 `goals` |
+| The change | every register of a domain clears on one edge; Interface Specification, section 9 | every bench run passes; `reset_edges` fails on each of three fault patches; timed sweep passes, and fails on release 2.2 | E3 `bench`, `make rst-bench-faults`, `make rst-timing-sim` |
+| Equivalence | final netlist against its synthesis and the patched RTL | pass | E3 `equiv`, `rtl` |
+| Coverage and mutants | | 100% of lines, 99.7% of branches; 29 of 30 and 18 of 20 mutants caught | E3 `coverage`, `mutants` |
+| Outline and pins | release 1.0's | 222.1 x 125.3 um, 27,825 um2; 0 changes of pins, order and outline | E3 `frozen`, `goals` |
+| LEF abstract | equal to release 1.0's | equal in outline, 375 pins and obstructions on 13 layers; no implant layer added | `make rst-abstract` |
+| Clock insertion at the port registers | release 1.0's within 10 ps at SS | `clk_core` -7.7 ps, `clk_axi` +1.8 ps at SS (TT and FF in the integration notes) | `make rst-insertion` |
+| Port skew | at most 50 ps (`clk_core`), 100 ps (`clk_axi`) at SS | `clk_core` 28.8 ps, `clk_axi` 3.8 ps | E3 `clocks` |
+| SLVT share | at most 32% of cells | 0% | `make rst-slvt-share` |
+| Static IR drop | 2% per rail, 1.5 mW per SRAM | 1.80% VDD, 1.64% VSS (estimate) | E3 `ir` |
+| Power on the workload | | 54.1 mW at TT (estimate) | E3 `power` |
+| Rule report | trunks on M6 and M7, reserved tracks free, padding | pass: 0 runs off M6-M7 on 143 trunk nets, 0 of 45,365 shapes on reserved tracks, 30,197 cells padded | `make rst-handoff` |
+| Scan | eight chains within one flop | 1,452 to 1,453 flops, 11,617 scan flops; the ten synchronizer flops and 144 spare flops on no chain | `make rst-scan-sim`, `make rst-check-floorplan` |
+| Spare base | as release 2.1's | 72 clusters, 1,224 cells (2.21%); every reach figure within 15 um | `make rst-report` |
+| DRC and LVS | no error beyond a stock block's | pass (60 sampled windows of 299, seed 0) | E3 `drc`, `lvs` |
+| Timing models | within 15 ps of the block | 736 port checks at each of SS, TT and FF within the check's window | hand-off Liberty check |
+
+What is open or rests on less than a full check for release 2.3 is listed
+below.
+
+- Hold at FF is +8.0 ps, 2 ps below release 2.2's, and `clk_core` port
+  skew at SS 28.8 ps; the flow fix for the skew of finding W7 was tried in
+  stage 3_1 runs only and is not in the flow.
+- Only the AXI4-Lite reset is swept with the layout's delays. That a core
+  reset clears every core register on one edge rests on the RTL, the
+  equivalence proofs and the zero-delay testbench.
+- The zero-delay testbench never meets the case in which a synchronizer's
+  first stage resolves an edge later, so the later edges that the
+  Interface Specification allows are accepted but never seen.
+- Between a reset's fall and its clear the block can take a gateway word or
+  an AXI4-Lite write that the sender sees as refused (Interface
+  Specification, section 9), and ID still reads revision 3, so software
+  cannot tell releases 2.2 and 2.3 apart by it.
+- Coverage is 100% of lines and 99.7% of branches. The mutant survivors are
+  the SRAM `ce` and `add_same_bank`, which the probe testbench faults
+  catch, and `step[1]`, equivalent in every reachable state.
+- DRC is sampled, LVS extracts no device and takes the SRAMs as black
+  boxes, and power, drop and the SRAM paths rest on the typical-only SRAM
+  view (estimates).
+- The open weaknesses of release 1.1's testbench, listed under release
+  1.1, hold for release 2.3, whose testbench adds to it.
+
 
 ## Release 2.2
 
@@ -490,19 +600,18 @@ generator, runs the lock, design and bench checks of its configuration
 grade with its own flow. For release 2.1 it places the grade's synthesized
 netlist with the spare cells, runs the floorplan check on that placement
 (spares included) and runs the early sign-off of release 2.1's
-configuration on it. For release 2.2 it makes the patched copy and runs
-the lock, design and bench checks of its configuration (the patched
-testbench and its 12 runs at 1 GHz). The steps run in five lanes side by
-side, and the grade's placement, release 2.1's and release 2.2's bench run
-side by side within the grade's lane. From a clean clone of d44c7fd, the
-commit of release 2.2, with an empty HOME, on an otherwise idle machine, it
-passed all 24 steps in 17 minutes 59 seconds (run C8, 1,079 s). The longest
-lane was release 1.0's function checks, 1,078 s, and release 2.2's bench
-took 273 s beside the grade's bench (228 s). The run before it, C7 on
-610592f, took 962 s beside the release run R13; the function lane was 117 s
-slower in C8 on the same steps, and each sign-off run of R14 was slower
-than R13's too. The machine ran slower during R14 and C8 than during R13
-and C7, for a cause that was not traced.
+configuration on it. For release 2.3 it makes the patched copy, runs the
+lock, design and bench checks of its configuration (the patched testbench
+and its 12 runs at 1 GHz), and synthesizes, places, proves, floorplan-checks
+and early-checks release 2.3 with its own synthesis. Release 2.2's fix in
+metal is no longer run. The steps run in five lanes side by side, and the
+grade's placement, release 2.1's placement and release 2.3's bench and
+placement run side by side within the grade's lane. From a clean clone of ef61d5e, with an empty HOME, beside the record run
+E3, it passed all 29 steps in 11 minutes 20 seconds (run C9, 680 s); the
+longest lane was release 1.0's function checks, and release 2.3's bench
+took 224 s and its placement 97 s. On an otherwise idle machine the
+release 2.2 commit d44c7fd took 17 minutes 59 seconds for its 24 steps
+(run C8).
 
 The table gives what CI runs for each release and what only `make signoff`
 runs.
@@ -513,7 +622,8 @@ runs.
 | 1.1 | lock, design, bench, coverage, mutants, probe testbench of the patched copy | the ECO, its hand-off, sign-off run and own checks |
 | 2.0 | design description, lock, design and bench at 1 GHz; synthesis, placement, equivalence, early sign-off | routing, hand-off, sign-off run and own checks |
 | 2.1 | placement with spares, floorplan check with spares, early sign-off | routing, hand-off with the spare report, sign-off run and own checks (spare report and its probe, the checks seen failing on a spare flop with a functional D, unit margin) |
-| 2.2 | the patched copy, lock, design and bench of its configuration (the patched testbench and its 12 runs at 1 GHz, with the three new tests) | the fix in metal on release 2.1's routed layout, hand-off, sign-off run (with coverage, mutants, equivalence and the frozen layers) and own checks (used-spare checks and their faulty copy, fault patches of the change, spare report and its probe, mask comparison and its probe, insertion, paths) |
+| 2.2 | nothing (replaced by release 2.3; its steps run at commit a7fa071) | nothing |
+| 2.3 | the patched copy, lock, design and bench of its configuration (the patched testbench and its 12 runs at 1 GHz, with `reset_edges`); its synthesis, placement, equivalence of the placed netlist, floorplan check and early sign-off | routing, hand-off with the spare report, sign-off run and own checks (fault patches of the change, the timed reset sweep, spare report and its probe, the checks seen failing on a spare flop with a functional D, insertion, unit margin) |
 
 The main make targets are below.
 
@@ -523,7 +633,7 @@ The main make targets are below.
 | `make place` | floorplan, scan and placement in `build/pnr/` |
 | `make layout` | clock trees, routing, fill and GDS in `build/pnr/` |
 | `make equiv EQUIV_NETLIST=F` | equivalence of a netlist with the RTL |
-| `make signoff` | the layouts, hand-offs, sign-off runs and own checks of releases 1.0, 1.1, 2.0, 2.1 and 2.2 |
+| `make signoff` | the layouts, hand-offs, sign-off runs and own checks of releases 1.0, 1.1, 2.0, 2.1 and 2.3 |
 | `make handoff` | GDS, netlists, SPEF, SDC, LEF abstract, Liberty, rule and clock reports in `build/handoff/`, with the view checks |
 | `make views-update` | the hand-off, then its LEF and Liberty copied to `views/` |
 | `make check-floorplan`, `make rule-report`, `make clock-report`, `make cell-breakdown` | own layout checks |
@@ -553,6 +663,12 @@ The main make targets are below.
 | `make metal-fault-checks`, `make metal-bench-faults` | the three checks that read the used spares seen to fail on an unlisted spare with a live input, and the four fault patches of the change each failing its test |
 | `make metal-paths` | setup and hold at the fix's endpoints in releases 2.1 and 2.2 |
 | `make metal-checks` | every own check of release 2.2 |
+| `make rst-source`, `make rst-synth` | the copy of release 2.2's source with release 2.3's patches in `build/reset/src/`, and its synthesis in `build/1ghz_reset/synth/` |
+| `make rst-place`, `make rst-layout`, `make rst-equiv`, `make rst-early`, `make rst-check-placement` | placement with spares and the whole layout of release 2.3 in `build/1ghz_reset/`, the equivalence of its placed netlist, its early sign-off and floorplan check |
+| `make rst-handoff`, `make rst-views-update` | the hand-off of release 2.3 with its spare report, and its LEF, Liberty and spare report copied to `views/umtata_rpi_1ghz_reset/` |
+| `make rst-bench-faults` | the three fault patches of the change, each failing `reset_edges` |
+| `make rst-timing-sim`, `make metal-timing-sim` | the timed reset sweep on release 2.3's routed netlist, and on release 2.2's, where it fails |
+| `make rst-checks` | every own check of release 2.3 |
 
 ## Tools
 
@@ -574,5 +690,7 @@ taken from `$FLOW_HOME/platforms/asap7`; a run-time copy of its LEF goes to
 - `flow/umtata_rpi_1ghz_spare/`: the layout settings of release 2.1 with its spare cells, on top of the grade's.
 - `eco/metal/`: the RTL, testbench and run list change of release 2.2, as patches over release 1.1's, with its design description.
 - `flow/umtata_rpi_1ghz_metal/`: the settings of release 2.2's fix in metal, on top of release 2.1's.
-- `views/`: the committed LEF abstract and timing models of release 1.0, of release 2.0 in `views/umtata_rpi_1ghz/`, of release 2.1 with its spare inventory in `views/umtata_rpi_1ghz_spare/`, and of release 2.2 with its spares used and left in `views/umtata_rpi_1ghz_metal/`.
+- `eco/reset/`: the RTL, testbench and run list change of release 2.3, as patches over release 2.2's, with its design description.
+- `flow/umtata_rpi_1ghz_reset/`: the layout settings of release 2.3, on top of release 2.1's.
+- `views/`: the committed LEF abstract and timing models of release 1.0, of release 2.0 in `views/umtata_rpi_1ghz/`, of release 2.1 with its spare inventory in `views/umtata_rpi_1ghz_spare/`, of release 2.2 with its spares used and left in `views/umtata_rpi_1ghz_metal/`, and of release 2.3 with its spare inventory in `views/umtata_rpi_1ghz_reset/`.
 - `runs/`: the table of runs and a record of each.
