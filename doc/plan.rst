@@ -1022,10 +1022,12 @@ but for SLVT implant layers.
 ---------
 
 A zero-delay simulation cannot show a split clear. A timed simulation of
-the routed netlist, with the delays written from the layout at the slow
-corner and every timing check on but those of the synchronizers' first
-stages, lets ``rst_axi_n`` fall at offsets a few picoseconds apart across a
-``clk_axi`` edge on which a retail order or an add of the suspended case of
-the Interface Specification, section 8, is taken, and checks that the
-message uses SUSPEND whole. The testbench and run list have a patch of
-their own for the new edges.
+the routed netlist, with the delays written from the layout at the slow and
+fast corners and every timing check on but those of the synchronizers'
+first stages, lets ``rst_axi_n`` fall at offsets 5 ps apart over the
+``clk_axi`` edges before a retail order or an add taken with SUSPEND at
+0x103, and checks that the message uses SUSPEND whole, with the window
+reaching the edge of the clear. The testbench and run list have a patch of
+their own for the new edges. Global placement moves the first stage of each
+new synchronizer beside its second, so that it has the whole period to
+settle.

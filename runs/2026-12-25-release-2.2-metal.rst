@@ -222,11 +222,11 @@ loses 17 ps at FF and keeps +40 ps). Without the skew the worst ``gw_`` setup
 would be about +25 ps, so a layout that removes it must check ``gw_`` setup at
 SS and ``gw_data`` hold at FF again.
 
-It is a fault of the flow. For a later layout it is fixed in
-``flow/lib/clock_tree.tcl``: the spare flops' clock pins come off before
-the trees are built, as the SRAM clocks do, and each spare flop is hung
-after the tree on an ungated leaf that clocks no port register, within a
-bound set in the spare base's settings. Release 2.1's layout is the base of
+It is a fault of the flow. The fix for a later layout, tried in the
+stage 3_1 runs above and not taken into ``flow/lib/clock_tree.tcl``, takes
+the spare flops' clock pins off before the trees are built, as the SRAM
+clocks do, and hangs each spare flop after the tree on an ungated leaf that
+clocks no port register, within a bound set in the spare base's settings. Release 2.1's layout is the base of
 release 2.2 and was not laid out again, so release 2.2 keeps the skew.
 
 7. Sign-off Run N4

@@ -176,7 +176,34 @@ branches, and the mutants 29 of 30 and 18 of 20. The own checks (``make
 rst-checks``, 15 checks) passed on the same layout; the mean insertion at
 the port registers is within 7.7 ps of release 1.0's at SS.
 
-7. What Failed or Went Unchecked
+7. Release Run R15
+==================
+
+Run R15 was ``make signoff SIGNOFF_JOBS=10`` in a clean clone of 60f193c
+beside the checkout, with an empty HOME and nothing else running, in
+5,680 s (1 h 35 min). Release 2.2's fix in metal is no longer part of the
+target, and each layout stage ran in seconds to about a minute.
+
+.. code-block:: text
+
+   SIGNOFF PASS umtata_rpi: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS umtata_rpi_suspend: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS umtata_rpi_1ghz: 32 passed; not applicable: antenna, levels
+   eco-checks: PASS, 8 checks on build/eco/pnr
+   SIGNOFF PASS umtata_rpi_1ghz_spare: 32 passed; not applicable: antenna, levels
+   grade-checks: PASS, 9 checks on build/1ghz/pnr
+   SIGNOFF PASS umtata_rpi_1ghz_reset: 32 passed; not applicable: antenna, levels
+   spare-checks: PASS, 13 checks on build/1ghz_spare/pnr
+   rst-checks: PASS, 15 checks on build/1ghz_reset/pnr
+
+The record checks of the five configurations passed against the rows as
+committed, and release 1.0's own checks passed beside its sign-off. The
+final DEFs of releases 1.0, 1.1, 2.0, 2.1 and 2.3 were byte for byte those
+of the checkout, so release 2.3's figures are those of E3. The timed sweep
+of R15 gave the counts of section 4 again (0x103 at 901 and 897 offsets,
+0 at 400, at SS and FF). Release 2.3 is declared at 60f193c.
+
+8. What Failed or Went Unchecked
 ================================
 
 - The sweep catches release 2.2 through timing violations and unknowns;

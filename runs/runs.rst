@@ -674,3 +674,15 @@ macros. A dash marks a figure that the stage does not give.
      - --
      - --
      - release 2.3 edge-asserted clears, section 6
+   * - R15
+     - ``make signoff`` in a clean clone of 60f193c beside the checkout:
+       SIGNOFF PASS for releases 1.0, 1.1, 2.0, 2.1 and 2.3 (32 passed),
+       every own check passed, final DEFs the checkout's; release 2.3
+       declared
+     - +0.043
+     - 0.000
+     - +0.008
+     - 0
+     - 0
+     - 8,497
+     - release 2.3 edge-asserted clears, section 7

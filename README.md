@@ -81,8 +81,16 @@ and recorded release 2.3 alone: the rows of releases 1.0 to 2.2 in
 testbench, the fault patches, the four-state reset and scan shift
 simulations, SLVT share, floorplan check, cell breakdown, hand-off checks,
 abstract, insertion, spare report and its probe, the checks seen failing on
-a spare flop with a functional D, unit margin and the timed sweep). The release run of `make signoff` in a clean clone, which
-declares release 2.3, follows on this commit.
+a spare flop with a functional D, unit margin and the timed sweep). Release 2.3 is commit 60f193c. The release run R15 was `make signoff
+SIGNOFF_JOBS=10` in a clean clone of 60f193c beside the checkout, with an
+empty HOME, in 1 h 35 min (5,680 s). It rebuilt the four layouts, the ECO
+and the four hand-offs, and compared the lock and the recorded figures of
+each configuration. The `signoff` command gave SIGNOFF PASS for releases
+1.0, 1.1, 2.0, 2.1 and 2.3, release 2.3 with 32 checks passed, and every
+own check of the five databases and hand-offs passed (release 2.3's 15).
+The final DEFs of releases 1.0, 1.1, 2.0, 2.1 and 2.3 were byte for byte
+those of the checkout. Release 2.3 is signed off, and the table below is
+that of E3 on the checkout's layout, which R15 built again unchanged.
 
 Release 2.2's fix in metal, which release 2.3 replaces in the chip, is no
 longer built by `make signoff` or CI. Its scripts, patches and
@@ -232,7 +240,8 @@ below.
 - The port skew of release 2.1 at SS on `clk_core` (36.6 ps, limit 50 ps)
   stays, since its layout is the base. Its cause, the spare flops as sinks
   when the tree is built, is traced in the run record of release 2.2
-  (section 6), with the fix of the flow for a later layout.
+  (section 6), with a fix of the flow that was tried in stage 3_1 runs
+  only and is not in the flow.
 - The changed nets were routed again whole on M2 to M5, since none had a
   wire on V5 or above, not only at their ends.
 - The flow's own equivalence check gave no answer on the patched netlist
