@@ -203,6 +203,9 @@ of the checkout, so release 2.3's figures are those of E3. The timed sweep
 of R15 gave the counts of section 4 again (0x103 at 901 and 897 offsets,
 0 at 400, at SS and FF). Release 2.3 is declared at 60f193c.
 
+CI run C10 of the declaration commit f1e1213, in a clean clone with an
+empty HOME on an otherwise idle machine, passed its 29 steps in 447 s.
+
 8. What Failed or Went Unchecked
 ================================
 

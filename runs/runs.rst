@@ -686,3 +686,13 @@ macros. A dash marks a figure that the stage does not give.
      - 0
      - 8,497
      - release 2.3 edge-asserted clears, section 7
+   * - C10
+     - CI, ``.ci/run`` in a clean clone of f1e1213 on an otherwise idle
+       machine: 29 passed in 7 min 27 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release 2.3 edge-asserted clears, section 7

@@ -615,10 +615,11 @@ and its 12 runs at 1 GHz), and synthesizes, places, proves, floorplan-checks
 and early-checks release 2.3 with its own synthesis. Release 2.2's fix in
 metal is no longer run. The steps run in five lanes side by side, and the
 grade's placement, release 2.1's placement and release 2.3's bench and
-placement run side by side within the grade's lane. From a clean clone of ef61d5e, with an empty HOME, beside the record run
-E3, it passed all 29 steps in 11 minutes 20 seconds (run C9, 680 s); the
-longest lane was release 1.0's function checks, and release 2.3's bench
-took 224 s and its placement 97 s. On an otherwise idle machine the
+placement run side by side within the grade's lane. From a clean clone of f1e1213, the declaration of release 2.3, with an
+empty HOME, on an otherwise idle machine, it passed all 29 steps in 7
+minutes 27 seconds (run C10, 447 s). The longest lane was release 1.0's
+function checks, 447 s, and release 2.3's bench took 115 s and its
+placement 50 s. Run C9, of ef61d5e beside the record run E3, took 680 s. On an otherwise idle machine the
 release 2.2 commit d44c7fd took 17 minutes 59 seconds for its 24 steps
 (run C8).
 
