@@ -496,9 +496,10 @@ core registers clear                from the first edge     on the third edge
                                     after the rise          after the rise
 AXI4-Lite readies can first rise    third ``clk_axi`` edge  fifth ``clk_axi`` edge
                                     after the rise          after the rise
-counter reads return 0              from the fall           from the fourth
-                                                            ``clk_core`` edge after
-                                                            the fall
+counter reads return 0              address handshake after address handshake on
+                                    the fall                the fourth ``clk_core``
+                                                            edge after the fall or
+                                                            later
 no message with ENABLE cleared by   16 ``clk_core`` cycles  ninth ``clk_core`` edge
 an AXI4-Lite reset                  after the fall          after the fall
 =================================== ======================= =======================

@@ -588,7 +588,9 @@ Both resets may be asserted together in any order.
 In releases 1.0 to 2.2 the registers of a domain clear from the first edge
 after the fall, bit by bit as the reset reaches them, and are released on the
 third edge after the rise. ``gw_ready`` and the AXI4-Lite readies can then
-first rise on the third edge after the rise, and a counter read returns 0 from
-the fall to the second ``clk_core`` edge after the rise. With CTRL.ENABLE at 0
-the gateway takes no new message from 16 ``clk_core`` cycles after
-``rst_axi_n`` falls.
+first rise on the third edge after the rise. A counter read whose address
+handshake comes after the fall, up to the second ``clk_core`` edge after the
+rise, returns 0, and one whose address handshake came before the fall returns
+the count at that handshake, bit by bit where the fall meets that edge. With
+CTRL.ENABLE at 0 the gateway takes no new message from 16 ``clk_core`` cycles
+after ``rst_axi_n`` falls.
